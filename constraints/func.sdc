@@ -58,8 +58,8 @@ set_input_delay  {*}$core -min 0   [get_ports pot_ready]
 
 set core_scan_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay  {*}$core -max 300 [concat $core_scan_inputs [get_ports scan_en]]
-set_input_delay  {*}$core -min 0   [concat $core_scan_inputs [get_ports scan_en]]
+set_input_delay  {*}$core -max 300 $core_scan_inputs
+set_input_delay  {*}$core -min 0   $core_scan_inputs
 set_output_delay {*}$core -max 300 $core_scan_outputs
 set_output_delay {*}$core -min 0   $core_scan_outputs
 
@@ -85,16 +85,20 @@ set_input_delay  {*}$fabric -min 0   [get_ports scan_in[8]]
 set_output_delay {*}$fabric -max 300 [get_ports scan_out[8]]
 set_output_delay {*}$fabric -min 0   [get_ports scan_out[8]]
 
-# scan_en also reaches the scan flip-flops and clock gates of fabric_clk, so
-# it carries a delay for each clock.
-set_input_delay  {*}$fabric -max 300 -add_delay [get_ports scan_en]
-set_input_delay  {*}$fabric -min 0   -add_delay [get_ports scan_en]
+################################################################################
+# scan_en : every scan flip-flop and clock gate
+################################################################################
 
-# The delay on scan_en for one clock also reaches the registers of the other
-# clock, which the two clocks, having no common period, cannot time.  That
-# pairing is bounded to one core period like any crossing, without hold.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks fabric_clk]
-set_false_path -hold -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks fabric_clk]
+# scan_en is a test input, low in functional operation and high for the
+# whole of a shift (integration notes, section 4).  It is timed against
+# fabric_clk, whose tree is the shorter, so that its delay counts from that
+# clock's mean arrival.  The same port reaches the scan flip-flops and clock gates of
+# core_clk, which has no common period with fabric_clk: that path is bounded
+# to one core period like any crossing, without hold.  A second delay against
+# core_clk would pair core_clk's mean arrival with the fabric_clk registers,
+# which no bound of one core period can hold once the trees are built.
+set_input_delay  {*}$fabric -max 300 [get_ports scan_en]
+set_input_delay  {*}$fabric -min 0   [get_ports scan_en]
 set_max_delay 909 -ignore_clock_latency -from [get_clocks fabric_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks fabric_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
 

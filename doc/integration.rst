@@ -66,14 +66,21 @@ resets synchronously. In scan shift both clocks run at 10 ns with
 The port budgets are given as the delay outside the block, counted from the
 mean clock arrival at the block's registers.
 
-==============  =======================  ===========
-Ports           Clock                    Outside
-==============  =======================  ===========
-tile_*          core_clk                 0.455 ns
-pot_*           core_clk                 0.365 ns
-ahb_*           fabric_clk               0.9 ns
-scan_*          core_clk or fabric_clk   0.3 ns
-==============  =======================  ===========
+================  ===========  ===========
+Ports             Clock        Outside
+================  ===========  ===========
+tile_*            core_clk     0.455 ns
+pot_*             core_clk     0.365 ns
+ahb_*             fabric_clk   0.9 ns
+scan_in/out 0-7   core_clk     0.3 ns
+scan_in/out 8     fabric_clk   0.3 ns
+scan_en           fabric_clk   0.3 ns
+================  ===========  ===========
+
+``scan_en`` is timed against fabric_clk alone. Into the core_clk scan
+flip-flops and clock gates it is bounded to one core period, without a hold
+check, like a crossing: the two clocks have no common period, and the test
+sets ``scan_en`` before the shift and holds it through it.
 
 Each port is driven by a buffer inside the block and loaded as 4 fF outside.
 

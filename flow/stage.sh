@@ -20,7 +20,10 @@ key=$(
     printf '%s ' "$file"
     sha256sum < "$file"
   done
-  printf '%s\n' "$*" "${STAGE_SETTINGS:-}"
+  # The command names the checkout's own folder; a clone elsewhere, with the
+  # same build folder linked in, then finds the same key.
+  command="$*"
+  printf '%s\n' "${command//"$PWD"/.}" "${STAGE_SETTINGS:-}"
 )
 key=$(sha256sum <<< "$key" | cut -d' ' -f1)
 
