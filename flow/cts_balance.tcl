@@ -1,0 +1,202 @@
+################################################################################
+# cts_balance.tcl : port-path registers close to their clock's mean arrival
+################################################################################
+
+# The port budgets count from the mean clock arrival of each clock, and the
+# registers on port paths must lie within 5% of the period (at least 30 ps)
+# of that mean.  The tree builder balances gated branches coarsely, so the
+# tile input's slot registers, each group behind its own clock gate, arrive
+# up to 80 ps after the mean.  A late group is moved up its tree: the clock
+# pin of its gate, or of the register itself where no gate stands between,
+# is connected to the tree net nearer the root whose arrival brings the
+# group closest to the mean.  Only late groups move; no early one is found
+# by the tree builder here (R05: 25 ps ahead of the mean at most).
+
+namespace eval ::balance {
+    variable corner ""
+    # Groups later than this, in ps, are moved; the sign-off bound for
+    # core_clk is 45.45 ps.
+    variable margin 20.0
+    # A moved pin takes a tree net with a cell within this distance.
+    variable reach_um 25.0
+}
+
+# Rising-edge latency in ps at the slow corner, midway between the early and
+# the late arrival; empty where the clock does not reach the pin.
+proc ::balance::latency {pin clock_name} {
+    variable corner
+    set vertex [lindex [$pin vertices] 0]
+    set clock [sta::find_clock $clock_name]
+    set edge_time [$clock time rise]
+    set times {}
+    foreach side {min max} {
+        set paths [$vertex path_iterator rise $side]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> path_corner name]} continue
+            if {$name ne $clock_name || $path_corner ne $corner} continue
+            lappend times [expr {[$path arrival] - $edge_time}]
+        }
+        $paths finish
+    }
+    if {[llength $times] == 0} { return "" }
+    return [expr {([sta::time_sta_ui [tcl::mathfunc::min {*}$times]] +
+                   [sta::time_sta_ui [tcl::mathfunc::max {*}$times]]) / 2.0}]
+}
+
+# Instance names of the registers on paths from data inputs or to outputs.
+proc ::balance::port_registers {} {
+    set inputs {}
+    foreach port [all_inputs] {
+        set name [get_full_name $port]
+        if {[llength [get_clocks -quiet $name]] == 0 && $name ni {core_rst_n scan_en}} { lappend inputs $port }
+    }
+    set found {}
+    foreach end [find_timing_paths -from $inputs -group_path_count 1000000 -endpoint_path_count 1 \
+                     -unique_paths_to_endpoint] {
+        dict set found [get_full_name [[[$end vertex] pin] instance]] 1
+    }
+    foreach end [find_timing_paths -to [all_outputs] -group_path_count 1000000 -endpoint_path_count 1000000 \
+                     -unique_paths_to_endpoint] {
+        foreach pin [[$end path] pins] {
+            if {[get_property $pin is_register_clock]} { dict set found [get_full_name [$pin instance]] 1 }
+        }
+    }
+    return $found
+}
+
+# The odb driver instance of a net, or NULL.
+proc ::balance::driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return NULL
+}
+
+# Tree nets from the given one up to the clock port, through buffers and
+# inverter pairs of the tree; a clock gate ends the walk.
+proc ::balance::ancestors {net} {
+    set chain [list $net]
+    while {1} {
+        set inst [driver $net]
+        if {$inst eq "NULL"} break
+        set master [[$inst getMaster] getName]
+        if {![string match BUF* $master]} break
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} break
+        lappend chain $net
+    }
+    return $chain
+}
+
+# Tree and delay buffers of a clock ahead of every clock gate: {net points latency}
+# for each buffer that the tree builder placed, with the places of the
+# net's cells and the arrival at the buffer's output in ps.
+proc ::balance::tree_nets {clock_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match clkbuf* [$inst getName]] && ![string match delaybuf* [$inst getName]]} continue
+        set output [$inst findITerm Y]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        set pin [sta::find_pin [$inst getName]/Y]
+        if {$pin eq "NULL" || $pin eq ""} continue
+        # Nets below a clock gate carry its enable and are no candidates.
+        set gate [driver [lindex [ancestors [$output getNet]] end]]
+        if {$gate ne "NULL" && [string match ICG* [[$gate getMaster] getName]]} continue
+        set value [latency $pin $clock_name]
+        if {$value eq ""} continue
+        set points {}
+        foreach iterm [[$output getNet] getITerms] { lappend points {*}[[$iterm getInst] getLocation] }
+        lappend found [list [$output getNet] $points $value]
+    }
+    return $found
+}
+
+proc ::balance::run {} {
+    variable corner
+    variable margin
+    set corner [lindex [sta::scenes] 0]
+    set block [ord::get_db_block]
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+
+    set on_ports [port_registers]
+    set moved 0
+    foreach clock [all_clocks] {
+        set clock_name [get_name $clock]
+        set period [sta::time_sta_ui [$clock period]]
+        set bound [expr {max(0.05 * $period, 30.0)}]
+
+        # Mean over the clock's registers, and the port registers grouped by
+        # the pin that moves: a gate's clock pin, or the register's own.
+        set total 0.0
+        set count 0
+        set groups {}
+        foreach pin [all_registers -clock $clock_name -clock_pins] {
+            set inst_name [get_full_name [$pin instance]]
+            set master [get_property [$pin instance] ref_name]
+            if {[string match fakeram* $master]} continue
+            set value [latency $pin $clock_name]
+            if {$value eq ""} continue
+            set total [expr {$total + $value}]
+            incr count
+            if {![dict exists $on_ports $inst_name]} continue
+            set iterm [sta::sta_to_db_pin $pin]
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            set top [lindex [ancestors $net] end]
+            set gate [driver $top]
+            if {$gate ne "NULL" && [string match ICG* [[$gate getMaster] getName]]} {
+                set iterm [$gate findITerm CLK]
+            }
+            dict lappend groups $iterm $value
+        }
+        if {$count == 0} continue
+        set mean [expr {$total / $count}]
+
+        # A pin moves to the tree net, with a cell nearby, whose arrival
+        # brings its registers nearest to the mean.
+        set nets [tree_nets $clock_name]
+        set arrival {}
+        foreach entry $nets { dict set arrival [lindex $entry 0] [lindex $entry 2] }
+        set dbu [$block getDbUnitsPerMicron]
+        set reach [expr {$::balance::reach_um * $dbu}]
+        foreach {iterm values} $groups {
+            set group_mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+            set late [expr {$group_mean - $mean}]
+            if {$late <= $margin} continue
+            set key [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            set net [$iterm getNet]
+            if {![dict exists $arrival $net]} continue
+            set here [dict get $arrival $net]
+            lassign [[$iterm getInst] getLocation] px py
+            set best $net
+            set best_error $late
+            foreach entry $nets {
+                lassign $entry candidate points there
+                set near 0
+                foreach {x y} $points {
+                    if {abs($x - $px) + abs($y - $py) <= $reach} { set near 1; break }
+                }
+                if {!$near} continue
+                set error [expr {abs($late - ($here - $there))}]
+                if {$error < $best_error} {
+                    set best $candidate
+                    set best_error $error
+                }
+            }
+            if {$best eq $net} continue
+            $iterm connect $best
+            incr moved
+            utl::info FLW 980 [format "%s: %d port registers %.1f ps after the %s mean, now on %s (%.1f ps earlier)" \
+                                   $key [llength $values] $late $clock_name [$best getName] \
+                                   [expr {$here - [dict get $arrival $best]}]]
+        }
+        utl::info FLW 981 [format "%s mean arrival %.1f ps over %d registers, bound %.1f ps" \
+                               $clock_name $mean $count $bound]
+    }
+    utl::info FLW 982 "$moved clock pins moved toward the root"
+    estimate_parasitics -placement
+}
+
+::balance::run
