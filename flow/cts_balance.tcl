@@ -188,14 +188,14 @@ proc ::balance::run {} {
             if {$best eq $net} continue
             $iterm connect $best
             incr moved
-            utl::info FLW 980 [format "%s: %d port registers %.1f ps after the %s mean, now on %s (%.1f ps earlier)" \
+            utl::info FLW 976 [format "%s: %d port registers %.1f ps after the %s mean, now on %s (%.1f ps earlier)" \
                                    $key [llength $values] $late $clock_name [$best getName] \
                                    [expr {$here - [dict get $arrival $best]}]]
         }
-        utl::info FLW 981 [format "%s mean arrival %.1f ps over %d registers, bound %.1f ps" \
+        utl::info FLW 977 [format "%s mean arrival %.1f ps over %d registers, bound %.1f ps" \
                                $clock_name $mean $count $bound]
     }
-    utl::info FLW 982 "$moved clock pins moved toward the root"
+    utl::info FLW 978 "$moved clock pins moved toward the root"
     estimate_parasitics -placement
 }
 
