@@ -1,12 +1,11 @@
 ################################################################################
-# floorplan.tcl : core outline from the synthesized area
+# floorplan.tcl : the block's outline
 ################################################################################
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 set utilization  0.52
-set aspect_ratio 1.1
 set die_margin   2.16
 
 ################################################################################
@@ -39,12 +38,22 @@ if {$macro_count != 10} {
 # Outline
 ################################################################################
 
-# Width snaps to the site and M5 pitches, height to the row and M4 pitches.
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {sqrt($core_area / $aspect_ratio)}]
-set core_width  [expr {$core_height * $aspect_ratio}]
-set core_width  [expr {ceil($core_width / 0.432) * 0.432}]
-set core_height [expr {ceil($core_height / 2.16) * 2.16}]
+# The outline is fixed at RTL freeze.  It was computed from the frozen RTL's
+# synthesized area (cells 6,319.4 um2 with each flip-flop at its scan twin's
+# area, ten macros 14,044.8 um2) at 52% utilization and a 1.1:1 aspect ratio,
+# with the width snapped to the site and M5 pitches (0.432 um) and the
+# height to the row and M4 pitches (2.16 um):
+#   sqrt(20,364.2 / 0.52 / 1.1) = 188.7 um high, 207.5 um wide.
+set core_width  207.792
+set core_height 190.080
+
+# A netlist whose area no longer fits the outline at about 52% means that
+# the logic has changed since the freeze.
+set measured [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {abs($measured - $utilization) > 0.03} {
+    utl::error FLW 903 [format "synthesized area fills %.1f%% of the fixed core, not about %.0f%%" \
+                            [expr {100.0 * $measured}] [expr {100.0 * $utilization}]]
+}
 
 set die_width  [expr {$core_width + 2 * $die_margin}]
 set die_height [expr {$core_height + 2 * $die_margin}]
