@@ -542,7 +542,17 @@ path during shift.
 
 The outline, macro walls, keep-out and power grid are derived in the flow
 scripts and summarized in the integration notes. The outline is fixed at
-RTL freeze from the measured area at 52% utilization and never grows.
+RTL freeze from the measured area at 52% utilization and about 1.1:1, and
+never grows: the synthesized area (6,319.4 um2 of cells, each flip-flop
+counted at its scan twin's area, and 14,044.8 um2 for the ten macros) gives
+a core of 207.792 x 190.080 um (1.093:1, widths on the 0.432 um site and M5
+pitch, heights on the 2.16 um row and M4 pitch) and, with a 2.16 um margin,
+a die of 212.112 x 194.400 um (41,235 um2).
+
+The block is one level, ``montuno_gce``, placed flat: it has no hardened
+partition, so no timing view of a part is used inside it and flat timing
+across a hierarchy does not apply. Sign-off times the whole block flat from
+its own extracted layout.
 
 12. Reference model
 ===================

@@ -8,15 +8,18 @@
 # tile input's slot registers, each group behind its own clock gate, arrive
 # up to 80 ps after the mean.  A late group is moved up its tree: the clock
 # pin of its gate, or of the register itself where no gate stands between,
-# is connected to the tree net nearer the root whose arrival brings the
-# group closest to the mean.  Only late groups move; no early one is found
+# is connected to a nearby tree net whose arrival brings the group to about
+# 25 ps inside the bound.  Only late groups move; no early one is found
 # by the tree builder here (R05: 25 ps ahead of the mean at most).
 
 namespace eval ::balance {
     variable corner ""
-    # Groups later than this, in ps, are moved; the sign-off bound for
-    # core_clk is 45.45 ps.
-    variable margin 20.0
+    # Groups later than the bound less margin, in ps, are moved, to about
+    # the bound less target after the mean (core_clk: 35.45 and 20.45 ps).
+    # A moved register takes its data earlier, so the tile inputs lose setup
+    # time: the target keeps some of the lateness that they need.
+    variable margin 10.0
+    variable target 25.0
     # A moved pin takes a tree net with a cell within this distance.
     variable reach_um 25.0
 }
@@ -115,6 +118,7 @@ proc ::balance::tree_nets {clock_name} {
 proc ::balance::run {} {
     variable corner
     variable margin
+    variable target
     set corner [lindex [sta::scenes] 0]
     set block [ord::get_db_block]
     set_propagated_clock [all_clocks]
@@ -161,17 +165,20 @@ proc ::balance::run {} {
         foreach entry $nets { dict set arrival [lindex $entry 0] [lindex $entry 2] }
         set dbu [$block getDbUnitsPerMicron]
         set reach [expr {$::balance::reach_um * $dbu}]
+        set move_after [expr {$bound - $margin}]
+        set aim [expr {$bound - $target}]
         foreach {iterm values} $groups {
             set group_mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
             set late [expr {$group_mean - $mean}]
-            if {$late <= $margin} continue
+            if {$late <= $move_after} continue
             set key [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
             set net [$iterm getNet]
             if {![dict exists $arrival $net]} continue
             set here [dict get $arrival $net]
             lassign [[$iterm getInst] getLocation] px py
+            # A move must bring the group at least 5 ps nearer the target.
             set best $net
-            set best_error $late
+            set best_error [expr {$late - $aim - 5.0}]
             foreach entry $nets {
                 lassign $entry candidate points there
                 set near 0
@@ -179,7 +186,7 @@ proc ::balance::run {} {
                     if {abs($x - $px) + abs($y - $py) <= $reach} { set near 1; break }
                 }
                 if {!$near} continue
-                set error [expr {abs($late - ($here - $there))}]
+                set error [expr {abs($late - $aim - ($here - $there))}]
                 if {$error < $best_error} {
                     set best $candidate
                     set best_error $error
