@@ -49,6 +49,76 @@ module gce_tile_in (
   endfunction
 
   // ==========================================================================
+  // Port stage
+  // ==========================================================================
+
+  // Every tile input lands in a register before any logic, and tile_ready is
+  // a register, so the port paths take no logic and the clock gates of the
+  // beat slots take their enables from registers. The stage is a two-entry
+  // buffer: the head beat is offered to the framing below, and a second
+  // entry takes the beat that arrives in the cycle after the framing stops.
+  // The port accepts while the second entry is free and the core is enabled
+  // or a tile is still arriving at the port, so a tile that has begun
+  // always completes (interface specification, section 6.3).
+  logic        head_valid;
+  logic [47:0] head_data;
+  logic [31:0] head_desc;
+  logic        head_last;
+  logic        spare_valid;
+  logic [47:0] spare_data;
+  logic [31:0] spare_desc;
+  logic        spare_last;
+  logic        port_ready_q;
+  logic        port_open;
+  logic        port_open_next;
+  logic        push;
+  logic        pop;
+  logic        head_free;
+  logic        spare_valid_next;
+  logic        ready_q;
+
+  assign tile_ready     = port_ready_q & ~rst;
+  assign push           = tile_valid & port_ready_q;
+  assign pop            = head_valid & ready_q;
+  assign head_free      = ~head_valid | pop;
+  assign spare_valid_next = spare_valid ? ~head_free : (push & ~head_free);
+  assign port_open_next = push ? ~tile_last : port_open;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_valid   <= 1'b0;
+      spare_valid  <= 1'b0;
+      port_open    <= 1'b0;
+      port_ready_q <= 1'b0;
+    end else begin
+      head_valid   <= spare_valid | push | ~head_free;
+      spare_valid  <= spare_valid_next;
+      port_open    <= port_open_next;
+      port_ready_q <= ~spare_valid_next & (enable | port_open_next);
+    end
+  end
+
+  // Data registers need no reset: each is read only with its valid flag.
+  always_ff @(posedge clk) begin
+    if (head_free) begin
+      if (spare_valid) begin
+        head_data <= spare_data;
+        head_desc <= spare_desc;
+        head_last <= spare_last;
+      end else begin
+        head_data <= tile_data;
+        head_desc <= tile_desc;
+        head_last <= tile_last;
+      end
+    end
+    if (~spare_valid) begin
+      spare_data <= tile_data;
+      spare_desc <= tile_desc;
+      spare_last <= tile_last;
+    end
+  end
+
+  // ==========================================================================
   // Framing
   // ==========================================================================
 
@@ -56,7 +126,6 @@ module gce_tile_in (
   logic [10:0] beat_cnt_next;
   logic        discard;
   logic        discard_next;
-  logic        ready_q;
   logic        beat;
   logic        store;
   logic        early_last;
@@ -65,12 +134,11 @@ module gce_tile_in (
   logic        line_end;
   logic        drop_other;
 
-  // Beats are accepted on the registered ready, so reset stays off this path.
-  assign tile_ready   = ready_q & ~rst;
-  assign beat         = tile_valid & ready_q;
+  // The head beat is taken on the registered ready.
+  assign beat         = pop;
   assign store        = beat & ~discard;
-  assign early_last   = tile_last & (beat_cnt != LAST_BEAT);
-  assign missing_last = ~tile_last & (beat_cnt == LAST_BEAT);
+  assign early_last   = head_last & (beat_cnt != LAST_BEAT);
+  assign missing_last = ~head_last & (beat_cnt == LAST_BEAT);
   assign broken       = store & (early_last | missing_last);
   assign line_end     = store & ~early_last & ~missing_last & (beat_cnt[2:0] == 3'd7);
 
@@ -82,7 +150,7 @@ module gce_tile_in (
     discard_next  = discard;
     if (beat) begin
       if (discard) begin
-        discard_next = ~tile_last;
+        discard_next = ~head_last;
       end else if (broken) begin
         beat_cnt_next = '0;
         discard_next  = missing_last;
@@ -227,7 +295,7 @@ module gce_tile_in (
   logic [14:0] line_bits_q;
   logic [3:0]  line_scale_new;
 
-  assign beat_bits      = high_bits(tile_data[23:8]) | high_bits(tile_data[47:32]);
+  assign beat_bits      = high_bits(head_data[23:8]) | high_bits(head_data[47:32]);
   assign line_bits      = (beat_cnt[2:0] == 3'd0) ? beat_bits : (line_bits_q | beat_bits);
   assign line_scale_new = line_shift(line_bits);
 
@@ -267,7 +335,7 @@ module gce_tile_in (
       );
 
       always_ff @(posedge slot_clk) begin
-        slot_q <= tile_data;
+        slot_q <= head_data;
       end
 
       assign line_data[b][k] = slot_q;
@@ -282,7 +350,7 @@ module gce_tile_in (
             desc_q  <= '0;
             first_q <= 1'b0;
           end else begin
-            desc_q  <= tile_start ? tile_desc : line_tile[1-b];
+            desc_q  <= tile_start ? head_desc : line_tile[1-b];
             first_q <= tile_start;
           end
         end
@@ -318,7 +386,7 @@ module gce_tile_in (
   assign line_first = line_start[head_ptr];
   assign line_desc  = line_tile[head_ptr];
 
-  assign idle = ~receiving & (full == 2'b00) & ~feeding & ~abort_pending;
+  assign idle = ~head_valid & ~spare_valid & ~receiving & (full == 2'b00) & ~feeding & ~abort_pending;
 
   // ==========================================================================
   // Point feed
