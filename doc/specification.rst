@@ -445,13 +445,20 @@ pass 3 reads and for loads.
 7.1 Line buffers
 ----------------
 
+Every tile input lands in a register before any logic: a two-entry port
+stage holds the head beat, which the framing takes on its registered ready,
+and a second entry for the beat that arrives in the cycle after the
+framing stops. ``tile_ready`` is itself a register, high while the second
+entry is free and the core is enabled or a tile has begun at the port.
+
 The tile input collects each x line of eight beats, computes its
 ``e_line`` while it arrives, and holds it until pass 1 takes it. It holds
 two lines of eight beat slots each. A beat slot is freed as soon as the
 feed has read it, so at full input rate a line arrives while the previous
-one is fed, and pass 1 takes a line in every slot. ``tile_ready`` is
-high while a line buffer is free, the core is enabled (or a tile is still
-being received) and out of reset. The tile input feeds a line in x-mode
+one is fed, and pass 1 takes a line in every slot. The framing
+takes beats while a line buffer is free, the core is enabled (or a tile is
+still being received) and out of reset; when it stops, the port stage fills
+and ``tile_ready`` falls. The tile input feeds a line in x-mode
 element order with the rounding and saturation of section 2.2.
 
 7.2 Exponent tables
