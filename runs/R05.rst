@@ -64,3 +64,29 @@ exceptions, constrained and sdc. Detailed routing reached its second
 iteration (35,738 violations after the first) when the session ended. Not
 measured: routed timing, DRC, the GDS stack check, IR drop on the routed
 grid, the hand-off views and the whole sign-off run.
+
+Detailed routing continued
+==========================
+
+The detailed route of this database was started again from its
+global-route result (six threads, ``build/flow/backend``) and stopped by
+hand after its tenth iteration, as it no longer converged. Violations after
+each iteration::
+
+    0: 35738   1: 13385   2: 13324   3: 3571   4: 1974
+    5: 1528    6: 1290    7: 1102    8: 1035
+
+The router's report after iteration 5 held 1,086 shorts, 349 metal
+spacing, 28 end-of-line keep-out, 18 corner spacing and 11 end-of-line
+spacing errors, nearly all on M3 between a signal net and VDD or VSS,
+at x positions of the M5 straps, for example::
+
+    violation type: Short
+        srcs: net:_09156_ net:VSS
+        bbox = (8.5680, 80.9830) - (8.5860, 81.0170) on Layer M3
+
+Diagnosis: each rail met each M5 strap through a V2 to V4 stack as wide as
+the strap (``VIA23_1_27_36_36``, 27 cuts, 7,236 such stacks on VDD alone),
+so their M3 pads, one on every rail, closed every vertical M3 track under
+both straps, a third of M3. The fix is two cuts a layer in those stacks
+(``add_pdn_connect -max_columns 2``), which R08 carries.
