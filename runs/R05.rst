@@ -70,7 +70,7 @@ Detailed routing continued
 
 The detailed route of this database was started again from its
 global-route result (six threads, ``build/flow/backend``) and stopped by
-hand after its tenth iteration, as it no longer converged. Violations after
+hand during its tenth iteration, as it no longer converged. Violations after
 each iteration::
 
     0: 35738   1: 13385   2: 13324   3: 3571   4: 1974
