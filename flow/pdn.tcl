@@ -37,7 +37,13 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 2.88  -of
     -extend_to_boundary -snap_to_grid
 
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+# Each rail meets each M5 strap through a stack of V2, V3 and V4.  Spread
+# over the strap's full width, the stack's M3 pads (27 cuts wide) closed
+# every vertical M3 track under both straps, a third of the layer, and
+# detailed routing stalled at about a thousand shorts and spacing errors
+# to VDD and VSS on M3 (R05).  Two cuts a layer leave all but one track
+# under each strap free; the rail current through a stack is a few uA.
+add_pdn_connect -grid core -layers {M2 M5} -max_columns 2
 add_pdn_connect -grid core -layers {M5 M6}
 
 # pdngen's default V6 arrays break the deck's 45 nm cut spacing.
