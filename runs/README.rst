@@ -23,6 +23,7 @@ R03    see record   bench sign-off   n/a          n/a         n/a         n/a   
 R04    e575c2c      placement        -7.2 ps      -18.5 ps    +8.0 ps     n/a       n/a    41,810 cells
 R05    pre-commit   global route     -36.6 ps     -160.5 ps   +1.7 ps     0         n/a    51,768 cells
 R06    e7eed85      clock tree       -35.8 ps     -27,512 ps  +9.2 ps     n/a       n/a    50,998 cells
+R07    a7271ee      global route     -34.9 ps     -25,258 ps  n/a         0         n/a    50,990 cells at CTS
 =====  ===========  ===============  ===========  ==========  ==========  ========  =====  =================
 
 2. Records
@@ -34,3 +35,4 @@ R06    e7eed85      clock tree       -35.8 ps     -27,512 ps  +9.2 ps     n/a   
 * ``R04.rst`` : placement from a clean checkout, every crossing bounded
 * ``R05.rst`` : clock tree and global route
 * ``R06.rst`` : clock tree with scan_en timed against fabric_clk
+* ``R07.rst`` : the tile input's port stage through global route
