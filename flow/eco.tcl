@@ -46,6 +46,10 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} { set_dont_use $::env(DONT_USE_CELLS) }
+# Setup repair works on the worst tenth of the failing endpoints, which share
+# the scan-enable network, so that a round stays within the time of one
+# incremental route; hold repair takes every endpoint.
+set ::env(TNS_END_PERCENT) 10
 repair_timing_helper
 set_placement_padding -global \
     -left  $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
