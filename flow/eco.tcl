@@ -29,6 +29,10 @@ foreach corner [sta::scenes] {
         set clean 0
     }
 }
+# Cells that the tree, repair and fill steps added have supply pins on no
+# net until they are tied (R08 at global route: 20,710 such pins).
+global_connect
+
 if {$clean} {
     utl::info FLW 980 "Routed block meets timing, ECO left out"
     write_db $::env(RESULTS_DIR)/5_route.odb
