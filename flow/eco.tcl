@@ -39,6 +39,18 @@ if {$clean} {
     exit
 }
 
+# The repair below is switched off.  In R08 its hold repair took the worst
+# hold slack from -86.0 to -27.5 ps, but the incremental global route after
+# it stopped with GRT-0116 (congestion), so no database came out; the
+# routed database is finished as it is and its misses stand in
+# signoff/pending until the incremental route is mended.
+set eco_repair 0
+if {!$eco_repair} {
+    utl::warn FLW 983 "Routed block misses timing; ECO repair switched off, database finished as routed"
+    write_db $::env(RESULTS_DIR)/5_route.odb
+    exit
+}
+
 ################################################################################
 # Repair
 ################################################################################
