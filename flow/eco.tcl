@@ -9,6 +9,14 @@ load_design 5_3_fillcell.odb 5_route.sdc
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
+# Cells that the tree, repair and fill steps added have supply pins on no
+# net until they are tied (R08 at global route: 20,710 such pins).
+global_connect
+
+# extract_parasitics drops the router's patches from the database, so the
+# routed database is written first; a repair below writes it again.
+write_db $::env(RESULTS_DIR)/5_route.odb
+
 ################################################################################
 # Extracted timing
 ################################################################################
@@ -29,13 +37,8 @@ foreach corner [sta::scenes] {
         set clean 0
     }
 }
-# Cells that the tree, repair and fill steps added have supply pins on no
-# net until they are tied (R08 at global route: 20,710 such pins).
-global_connect
-
 if {$clean} {
     utl::info FLW 980 "Routed block meets timing, ECO left out"
-    write_db $::env(RESULTS_DIR)/5_route.odb
     exit
 }
 
@@ -47,7 +50,6 @@ if {$clean} {
 set eco_repair 0
 if {!$eco_repair} {
     utl::warn FLW 983 "Routed block misses timing; ECO repair switched off, database finished as routed"
-    write_db $::env(RESULTS_DIR)/5_route.odb
     exit
 }
 
@@ -118,6 +120,6 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+write_db $::env(RESULTS_DIR)/5_route.odb
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 backend_report "ECO end"
-write_db $::env(RESULTS_DIR)/5_route.odb
