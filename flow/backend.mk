@@ -89,10 +89,16 @@ do-views:
 # Sign-off
 ################################################################################
 
+# The own checks run whatever the sign-off verdict, and either failing fails
+# the target.
+SIGNOFF_JOBS ?= 8
+
 .PHONY: signoff
 signoff: finish
-	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)
-	$(MAKE) --no-print-directory xsim check-stack scan-shift clock-tree ir-report vt-share check-floorplan
+	@status=0; \
+	  $(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) || status=$$?; \
+	  $(MAKE) --no-print-directory -k xsim check-stack scan-shift clock-tree ir-report vt-share check-floorplan || status=1; \
+	  exit $$status
 
 ################################################################################
 # Layout picture
