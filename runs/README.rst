@@ -11,8 +11,10 @@ Montuno-GCE runs
 
 Each run is listed with the furthest stage it reached. Timing is at the slow
 corner (SS, 0.63 V, 100 C) with 5% OCV and 27 ps of setup uncertainty, ideal
-clocks before the clock tree. Overflow is from the global-route estimate at
-placement. Cells count standard cells without taps.
+clocks before the clock tree; hold is at the fast corner. Overflow is from
+the global-route estimate. R08's figures are sign-off's, on the extracted
+layout. DRC counts the kit deck's errors. Cells count standard cells without
+taps or fill.
 
 =====  ===========  ===============  ===========  ==========  ==========  ========  =====  =================
 Run    Commit       Stage reached    WNS func     TNS func    Hold func   Overflow  DRC    Cells
@@ -24,6 +26,7 @@ R04    e575c2c      placement        -7.2 ps      -18.5 ps    +8.0 ps     n/a   
 R05    pre-commit   global route     -36.6 ps     -160.5 ps   +1.7 ps     0         n/a    51,768 cells
 R06    e7eed85      clock tree       -35.8 ps     -27,512 ps  +9.2 ps     n/a       n/a    50,998 cells
 R07    a7271ee      global route     -34.9 ps     -25,258 ps  n/a         0         n/a    50,990 cells at CTS
+R08    2641df3      sign-off         -27.0 ps     -1,554 ps   -3.3 ps     0         0      52,186 cells routed
 =====  ===========  ===============  ===========  ==========  ==========  ========  =====  =================
 
 2. Records
@@ -36,3 +39,4 @@ R07    a7271ee      global route     -34.9 ps     -25,258 ps  n/a         0     
 * ``R05.rst`` : clock tree and global route
 * ``R06.rst`` : clock tree with scan_en timed against fabric_clk
 * ``R07.rst`` : the tile input's port stage through global route
+* ``R08.rst`` : first routed database, GDS and whole sign-off run

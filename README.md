@@ -8,46 +8,66 @@ feed-forward FFT engine runs six passes per tile through two ping-pong sets of
 four 256 x 128 SRAM macros, and two more macros hold the kernel spectra. The
 block is placed flat on a seven-metal ASAP7 stack (M1 to M7) at 1.1 GHz.
 
-![Placed layout](runs/img/placed.png)
+![Routed layout](runs/img/routed.png)
+
+The picture is the finished database of run R08: the ten SRAM macros
+(yellow) in two rows of walls, the logic between them along the central
+spine, the M7 supply straps and the empty keep-out at the northeast corner.
 
 ## Targets and results
 
 The table compares the requirements with the latest measured figures. Each
-figure names the run in `runs/` that produced it; R04 is the CI sequence on
-a clean checkout of commit e575c2c.
+figure names the run in `runs/` that produced it. R08 is the routed
+database built at commit 2641df3 and signed off by `make signoff` in a clean
+clone of that commit (`runs/R08.rst`); R03 is the testbench in sign-off.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Tile time | about 12,300 cycles or less | 9,760 cycles (`FIGURE tile_cycles`) | R03 |
-| Cells | about 50,000 | 41,810 cells and 8,406 taps placed (41,597 at synthesis) | R04 |
-| Utilization at floorplan | 52% | 52.2% | R04 |
-| Outline | about 1.1:1 | 212.112 x 194.400 um die, 207.792 x 190.080 um core | R02 |
-| SLVT share | at most 25% of cells | 6.2% after placement | R04 |
-| Setup, func, SS, 5% OCV, 27 ps | met | -7.2 ps (TNS -18.5 ps) at placement, ideal clocks | R04 |
-| Setup, shift | met | +650 ps at placement | R04 |
-| Hold, SS and FF | met | +1.7 ps at FF at global route (setup -36.6 ps there) | R05 |
-| Static IR drop, VDD and VSS | at most 3% | 2.56% and 2.69% at placement with 82.5 mW (flow estimate, typical SRAM view) | R02 |
-| Stack | nothing on M8, M9, V7, V8 | not measured (no GDS yet) | open |
-| Sign-off | SIGNOFF PASS | not run in full; lock, design, bench, coverage (99.1% lines, 98.6% branches) and mutants (29 of 30, 18 of 20) pass | R03 |
+| Tile time | about 12,300 cycles or less | 9,760 cycles (`FIGURE tile_cycles`) | R08 |
+| Cells | about 50,000 | {CELLS} | R08 |
+| Utilization at floorplan | 52% | 51.6% (synthesized area over the fixed core) | R08 |
+| Outline | about 1.1:1, fixed at RTL freeze | 212.112 x 194.400 um die (41,235 um2), 207.792 x 190.080 um core (1.093:1) | R08 |
+| SLVT share | at most 25% of cells | {SLVT} | R08 |
+| Setup, func, SS, 5% OCV, 27 ps | met | -27.0 ps: 183 of 26,325 endpoints, all on the scan-enable network into core_clk (sign-off) | R08 |
+| Hold, func and shift, FF | met | -3.3 ps: 2 endpoints, scan inputs of the potential output (sign-off) | R08 |
+| Setup, shift | met | met (sign-off) | R08 |
+| Static IR drop, VDD and VSS | at most 3% | {IR} | R08 |
+| Stack | nothing on M8, M9, V7, V8 | {STACK} | R08 |
+| Routing | clean | no router violation, open or short (sign-off `routing`); {DRC} | R08 |
+| Sign-off | SIGNOFF PASS | {VERDICT} | R08 |
 
-The design is **not signed off**: no whole sign-off run has been made.
-`signoff/pending` says so, and `runs/README.rst` lists the runs.
+The design is **not signed off**. Every miss stands in `signoff/pending`
+with its figure, and `runs/README.rst` lists the runs.
 
 ## Status
 
 Closed: the specification and interface specification (`doc/`), the design
-review table, the bit-exact reference model with its accuracy figure and cycle
-schedule, the full RTL at two lanes, the self-checking testbench (twelve runs,
-all passing), coverage and mutants, and the flow through placement with the
-own checks of floorplan, scan chains and reset behaviour. The figures in the
-table come from commit e575c2c (run R04), from R05 for the clock tree and
-global route, and from R02 for the power grid.
+review table, the bit-exact reference model with its accuracy figure and
+cycle schedule, the full RTL at two lanes, the self-checking testbench
+(twelve runs, all passing), coverage and mutants, the flow from synthesis
+to GDS with the project's hooks (scan swap and stitching, floorplan, power
+grid, clock tree with the SRAM clock pins on the register tree and the port
+registers moved toward the mean arrival, routing on M1 to M7), and a whole
+sign-off run on the routed database (R08) with the own checks. The outline
+is fixed in the floorplan script.
 
-Open: detailed routing, the GDS, the hand-off views and the whole sign-off
-run (the flow has reached global route, R05); RTL freeze is not declared;
-four lanes are not built. The accuracy of the block floating point is
-limited by the worst-case output shift to 1 LSB plus 2^-6 of the tile's
-largest circular value (specification, section 2.5).
+Open (each in `signoff/pending` with its figure): setup on the scan-enable
+network into core_clk; hold on two scan inputs; port-register skew and two
+clock pins' slew at the typical corner; seven pins over the slew limit; no
+buffer on the scan outputs; {OPEN_EXTRA}. The ECO stage's repair is switched
+off, because its incremental global route stopped with congestion (R08).
+RTL freeze is not declared (see below). Four lanes are not built. The
+accuracy of the block floating point is limited by the worst-case output
+shift to 1 LSB plus 2^-6 of the tile's largest circular value
+(specification, section 2.5).
+
+RTL freeze: not declared. The scan-enable network into core_clk still
+misses its one-period bound (R07 at global route -34.9 ps, R08 at sign-off
+-27.0 ps, where the last buffer drives 72 pins with a 189 ps slew). Either
+an ECO that splits those loads closes it, and the present RTL (commit
+ec51a2f, the tile input's port stage) is frozen, or a scan enable
+registered in core_clk is needed, which is an RTL change. The outline fixed
+in the floorplan script holds for the present RTL (51.6% in R08).
 
 ## Running
 
