@@ -24,17 +24,17 @@ clone of that commit (`runs/R08.rst`); R03 is the testbench in sign-off.
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Tile time | about 12,300 cycles or less | 9,760 cycles (`FIGURE tile_cycles`) | R08 |
-| Cells | about 50,000 | {CELLS} | R08 |
-| Utilization at floorplan | 52% | 51.6% (synthesized area over the fixed core) | R08 |
+| Cells | about 50,000 | 52,186 standard cells routed (41,470 at synthesis), 8,406 taps, 10 macros | R08 |
+| Utilization at floorplan | 52% | 52.2% at the floorplan with taps (`make check-floorplan`); 54.9% routed | R08 |
 | Outline | about 1.1:1, fixed at RTL freeze | 212.112 x 194.400 um die (41,235 um2), 207.792 x 190.080 um core (1.093:1) | R08 |
-| SLVT share | at most 25% of cells | {SLVT} | R08 |
+| SLVT share | at most 25% of cells | 5.3% after placement (`make vt-share`) | R08 |
 | Setup, func, SS, 5% OCV, 27 ps | met | -27.0 ps: 183 of 26,325 endpoints, all on the scan-enable network into core_clk (sign-off) | R08 |
 | Hold, func and shift, FF | met | -3.3 ps: 2 endpoints, scan inputs of the potential output (sign-off) | R08 |
 | Setup, shift | met | met (sign-off) | R08 |
-| Static IR drop, VDD and VSS | at most 3% | {IR} | R08 |
-| Stack | nothing on M8, M9, V7, V8 | {STACK} | R08 |
-| Routing | clean | no router violation, open or short (sign-off `routing`); {DRC} | R08 |
-| Sign-off | SIGNOFF PASS | {VERDICT} | R08 |
+| Static IR drop, VDD and VSS | at most 3% | 2.64% on VDD and 2.67% on VSS at the workload's 102.1 mW (sign-off `ir`, typical, SRAMs at 5 mW each) | R08 |
+| Stack | nothing on M8, M9, V7, V8 | no shape above M7 in the GDS (`make check-stack`) | R08 |
+| Routing | clean | no router violation, open or short (sign-off `routing`); the kit deck found nothing on the 88 of 440 windows it sampled, beside 50,755 markers of 16 rules that stock blocks break too (sign-off `drc`); LVS by trace passes | R08 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on the first whole run: 24 checks pass, slack, clocks and electrical fail (each in `signoff/pending`), and record had no row yet | R08 |
 
 The design is **not signed off**. Every miss stands in `signoff/pending`
 with its figure, and `runs/README.rst` lists the runs.
@@ -54,7 +54,8 @@ is fixed in the floorplan script.
 Open (each in `signoff/pending` with its figure): setup on the scan-enable
 network into core_clk; hold on two scan inputs; port-register skew and two
 clock pins' slew at the typical corner; seven pins over the slew limit; no
-buffer on the scan outputs; {OPEN_EXTRA}. The ECO stage's repair is switched
+buffer on the scan outputs; the own clock-tree check, which fails like
+sign-off's port-skew item (63.4 ps against 45.4 ps). The ECO stage's repair is switched
 off, because its incremental global route stopped with congestion (R08).
 RTL freeze is not declared (see below). Four lanes are not built. The
 accuracy of the block floating point is limited by the worst-case output
