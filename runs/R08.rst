@@ -120,7 +120,7 @@ M7 pin shapes of each net (VDD 2.64%, VSS 2.67%).
 
 The worst setup path shows the cause of the scan-enable misses: the port
 buffer and five more buffers reach the slot registers' scan enables in
-337 ps, the last of them driving 72 pins with a 189 ps slew, which raises
+330 ps, the last of them driving 72 pins with a 189 ps slew, which raises
 the flip-flop's scan-enable setup to 70.5 ps.
 
 Own checks, run by the same target:
