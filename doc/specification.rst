@@ -574,3 +574,9 @@ the testbench vectors into ``tests/cases/``.
 
 ``LANES`` = 4 is not built. The plan accepts 1 to 4 lanes after trial
 synthesis, and the cell count at 2 lanes is reported in ``runs/``.
+
+RTL freeze is not declared. The last RTL change is the tile input's port
+stage (commit ec51a2f). The scan-enable network into core_clk misses its
+one-period bound by up to 27 ps after routing (run R08); if splitting its
+last buffers' loads in an ECO closes it, the present RTL is frozen, and
+otherwise a scan enable registered in core_clk, an RTL change, comes first.
