@@ -13,7 +13,7 @@ Each run is listed with the furthest stage it reached. Timing is at the slow
 corner (SS, 0.63 V, 100 C) with 5% OCV and 27 ps of setup uncertainty, ideal
 clocks before the clock tree; hold is at the fast corner. Overflow is from
 the global-route estimate. R08's figures are sign-off's, on the extracted
-layout. DRC counts the kit deck's errors. Cells count standard cells without
+layout. DRC counts the errors that sign-off judges. Cells count standard cells without
 taps or fill.
 
 =====  ===========  ===============  ===========  ==========  ==========  ========  =====  =================
