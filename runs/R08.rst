@@ -87,8 +87,14 @@ whole sign-off and then the own checks. Verdict of the sign-off command::
 
 ``lock`` was not applicable in the clone, which has no locked limits beside
 it; the same check passes in the working checkout. ``record`` failed
-because ``runs/signoff.csv`` had no row yet; a second whole run with
-``--record`` wrote it. Passing: design, bench, coverage, mutants, gatesim,
+because ``runs/signoff.csv`` had no row yet. A second whole run with
+``--record``, after the open items had been listed in ``signoff/pending``,
+wrote it and read::
+
+    SIGNOFF OPEN montuno_gce (not signed off): 24 passed; open: slack, clocks, electrical;
+    not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+with the same figures. Passing: design, bench, coverage, mutants, gatesim,
 size, equiv, rtl, structure, crossings, placement, macros, grid, routing,
 power, ir, drc, lvs, corners, parasitics, sdc, constrained, exceptions and
 goals. Figures::

@@ -40,3 +40,11 @@ R08    2641df3      sign-off         -27.0 ps     -1,554 ps   -3.3 ps     0     
 * ``R06.rst`` : clock tree with scan_en timed against fabric_clk
 * ``R07.rst`` : the tile input's port stage through global route
 * ``R08.rst`` : first routed database, GDS and whole sign-off run
+
+3. Recorded figures
+===================
+
+``signoff.csv`` holds the main figures of the last whole sign-off run. It
+is written by ``signoff run signoff/montuno_gce.toml --record`` (here the
+second whole run of R08) and not edited; the sign-off check ``record``
+compares later runs with it.

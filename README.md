@@ -34,7 +34,7 @@ clone of that commit (`runs/R08.rst`); R03 is the testbench in sign-off.
 | Static IR drop, VDD and VSS | at most 3% | 2.64% on VDD and 2.67% on VSS at the workload's 102.1 mW (sign-off `ir`, typical, SRAMs at 5 mW each) | R08 |
 | Stack | nothing on M8, M9, V7, V8 | no shape above M7 in the GDS (`make check-stack`) | R08 |
 | Routing | clean | no router violation, open or short (sign-off `routing`); the kit deck found nothing on the 88 of 440 windows it sampled, beside 50,755 markers of 16 rules that stock blocks break too (sign-off `drc`); LVS by trace passes | R08 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on the first whole run: 24 checks pass, slack, clocks and electrical fail (each in `signoff/pending`), and record had no row yet | R08 |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass; slack, clocks and electrical are open, each item in `signoff/pending` (second whole run, with `--record`; the first, before the open items were listed, read SIGNOFF FAIL) | R08 |
 
 The design is **not signed off**. Every miss stands in `signoff/pending`
 with its figure, and `runs/README.rst` lists the runs.
