@@ -144,6 +144,15 @@ set_placement_padding -global \
     -left  $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
+
+# The repair resizes registers, which moves their leaves' arrivals, so the
+# port-path registers are balanced again, and the hold paths that the moves
+# shortened are repaired.
+estimate_parasitics -placement
+backend_report "CTS after repair, before the second balance"
+::balance::run
+repair_timing_helper -hold
+detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement

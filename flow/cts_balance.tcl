@@ -5,21 +5,27 @@
 # The port budgets count from the mean clock arrival of each clock, and the
 # registers on port paths must lie within 5% of the period (at least 30 ps)
 # of that mean.  The tree builder balances gated branches coarsely, so the
-# tile input's slot registers, each group behind its own clock gate, arrive
-# up to 80 ps after the mean.  A late group is moved up its tree: the clock
-# pin of its gate, or of the register itself where no gate stands between,
-# is connected to a nearby tree net whose arrival brings the group to about
-# 25 ps inside the bound.  Only late groups move; no early one is found
-# by the tree builder here (R05: 25 ps ahead of the mean at most).
-
+# tile input's registers arrive up to 80 ps after the mean.  A late group is
+# moved up its tree: first the clock pin of its gate, or of the register
+# itself where no gate stands between, is connected to a nearby tree net
+# whose arrival brings the group near the mean; a group still late then has
+# the buffer of its leaf net moved to an earlier tree net, which takes the
+# whole leaf with it.  Only late groups move; no early one is found by the
+# tree builder here (R08 at sign-off: 23 ps ahead of the mean at most).
+#
+# The step runs twice: before timing repair, and again after it, since the
+# repair resizes port registers (R08: the reset synchronizer's output stage
+# became SDFHx4, and its leaf was 76 ps late at sign-off against 45.45 ps).
 namespace eval ::balance {
     variable corner ""
-    # Groups later than the bound less margin, in ps, are moved, to about
-    # the bound less target after the mean (core_clk: 35.45 and 20.45 ps).
-    # A moved register takes its data earlier, so the tile inputs lose setup
-    # time: the target keeps some of the lateness that they need.
-    variable margin 10.0
-    variable target 25.0
+    # Groups later than this share of the bound are moved, to about the
+    # target share after the mean (core_clk: 20.5 and 4.5 ps).  Estimated
+    # wires put the tile input's registers 20 to 25 ps nearer the mean than
+    # sign-off's extraction did in R08, so a group is moved well inside the
+    # bound.  The tile inputs are registered at the port, so the setup time
+    # that a moved register takes from them is not needed there.
+    variable move_share 0.45
+    variable target_share 0.10
     # A moved pin takes a tree net with a cell within this distance.
     variable reach_um 25.0
 }
@@ -115,12 +121,74 @@ proc ::balance::tree_nets {clock_name} {
     return $found
 }
 
+# Mean latency over a clock's registers (SRAMs aside), and the port
+# registers' latencies grouped by the pin that moves: a gate's clock pin, or
+# the register's own.  Returns {mean count groups}.
+proc ::balance::measure {clock_name on_ports} {
+    set total 0.0
+    set count 0
+    set groups {}
+    foreach pin [all_registers -clock $clock_name -clock_pins] {
+        set inst_name [get_full_name [$pin instance]]
+        set master [get_property [$pin instance] ref_name]
+        if {[string match fakeram* $master]} continue
+        set value [latency $pin $clock_name]
+        if {$value eq ""} continue
+        set total [expr {$total + $value}]
+        incr count
+        if {![dict exists $on_ports $inst_name]} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set top [lindex [ancestors $net] end]
+        set gate [driver $top]
+        if {$gate ne "NULL" && [string match ICG* [[$gate getMaster] getName]]} {
+            set iterm [$gate findITerm CLK]
+        }
+        dict lappend groups $iterm $value
+    }
+    if {$count == 0} { return [list 0.0 0 {}] }
+    return [list [expr {$total / $count}] $count $groups]
+}
+
+# Connects iterm to the tree net near it whose arrival brings a group that is
+# late by the given amount nearest to aim; returns the net's name, or "".
+# A move must bring the group at least 5 ps nearer the aim.
+proc ::balance::move {iterm late aim nets arrival} {
+    set net [$iterm getNet]
+    if {![dict exists $arrival $net]} { return "" }
+    set here [dict get $arrival $net]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set reach [expr {$::balance::reach_um * $dbu}]
+    lassign [[$iterm getInst] getLocation] px py
+    set best $net
+    set best_error [expr {$late - $aim - 5.0}]
+    foreach entry $nets {
+        lassign $entry candidate points there
+        if {$candidate eq $net} continue
+        # A leaf buffer never takes its own output or a net below it.
+        if {[$iterm getInst] eq [driver $candidate]} continue
+        set near 0
+        foreach {x y} $points {
+            if {abs($x - $px) + abs($y - $py) <= $reach} { set near 1; break }
+        }
+        if {!$near} continue
+        set error [expr {abs($late - $aim - ($here - $there))}]
+        if {$error < $best_error} {
+            set best $candidate
+            set best_error $error
+        }
+    }
+    if {$best eq $net} { return "" }
+    $iterm connect $best
+    return [list [$best getName] [expr {$here - [dict get $arrival $best]}]]
+}
+
 proc ::balance::run {} {
     variable corner
-    variable margin
-    variable target
+    variable move_share
+    variable target_share
     set corner [lindex [sta::scenes] 0]
-    set block [ord::get_db_block]
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
 
@@ -130,74 +198,54 @@ proc ::balance::run {} {
         set clock_name [get_name $clock]
         set period [sta::time_sta_ui [$clock period]]
         set bound [expr {max(0.05 * $period, 30.0)}]
+        set move_after [expr {$move_share * $bound}]
+        set aim [expr {$target_share * $bound}]
 
-        # Mean over the clock's registers, and the port registers grouped by
-        # the pin that moves: a gate's clock pin, or the register's own.
-        set total 0.0
-        set count 0
-        set groups {}
-        foreach pin [all_registers -clock $clock_name -clock_pins] {
-            set inst_name [get_full_name [$pin instance]]
-            set master [get_property [$pin instance] ref_name]
-            if {[string match fakeram* $master]} continue
-            set value [latency $pin $clock_name]
-            if {$value eq ""} continue
-            set total [expr {$total + $value}]
-            incr count
-            if {![dict exists $on_ports $inst_name]} continue
-            set iterm [sta::sta_to_db_pin $pin]
-            set net [$iterm getNet]
-            if {$net eq "NULL"} continue
-            set top [lindex [ancestors $net] end]
-            set gate [driver $top]
-            if {$gate ne "NULL" && [string match ICG* [[$gate getMaster] getName]]} {
-                set iterm [$gate findITerm CLK]
-            }
-            dict lappend groups $iterm $value
-        }
+        # Pass 1: the group's own pin moves to a nearby tree net.
+        lassign [measure $clock_name $on_ports] mean count groups
         if {$count == 0} continue
-        set mean [expr {$total / $count}]
-
-        # A pin moves to the tree net, with a cell nearby, whose arrival
-        # brings its registers nearest to the mean.
         set nets [tree_nets $clock_name]
         set arrival {}
         foreach entry $nets { dict set arrival [lindex $entry 0] [lindex $entry 2] }
-        set dbu [$block getDbUnitsPerMicron]
-        set reach [expr {$::balance::reach_um * $dbu}]
-        set move_after [expr {$bound - $margin}]
-        set aim [expr {$bound - $target}]
         foreach {iterm values} $groups {
-            set group_mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-            set late [expr {$group_mean - $mean}]
+            set late [expr {[tcl::mathop::+ {*}$values] / double([llength $values]) - $mean}]
             if {$late <= $move_after} continue
             set key [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-            set net [$iterm getNet]
-            if {![dict exists $arrival $net]} continue
-            set here [dict get $arrival $net]
-            lassign [[$iterm getInst] getLocation] px py
-            # A move must bring the group at least 5 ps nearer the target.
-            set best $net
-            set best_error [expr {$late - $aim - 5.0}]
-            foreach entry $nets {
-                lassign $entry candidate points there
-                set near 0
-                foreach {x y} $points {
-                    if {abs($x - $px) + abs($y - $py) <= $reach} { set near 1; break }
-                }
-                if {!$near} continue
-                set error [expr {abs($late - $aim - ($here - $there))}]
-                if {$error < $best_error} {
-                    set best $candidate
-                    set best_error $error
-                }
-            }
-            if {$best eq $net} continue
-            $iterm connect $best
+            set result [move $iterm $late $aim $nets $arrival]
+            if {$result eq ""} continue
             incr moved
             utl::info FLW 976 [format "%s: %d port registers %.1f ps after the %s mean, now on %s (%.1f ps earlier)" \
-                                   $key [llength $values] $late $clock_name [$best getName] \
-                                   [expr {$here - [dict get $arrival $best]}]]
+                                   $key [llength $values] $late $clock_name {*}$result]
+        }
+
+        # Pass 2: a group still late takes its leaf buffer with it.  Its
+        # port registers are judged together, by their mean.
+        estimate_parasitics -placement
+        lassign [measure $clock_name $on_ports] mean count groups
+        set nets [tree_nets $clock_name]
+        set arrival {}
+        foreach entry $nets { dict set arrival [lindex $entry 0] [lindex $entry 2] }
+        set leaves {}
+        foreach {iterm values} $groups {
+            set buffer [driver [$iterm getNet]]
+            if {$buffer eq "NULL" || ![string match BUF* [[$buffer getMaster] getName]]} continue
+            # Only a leaf buffer moves: one that drives no other tree buffer.
+            set leaf 1
+            foreach load [[$iterm getNet] getITerms] {
+                if {[$load isInputSignal] && [string match BUF* [[[$load getInst] getMaster] getName]]} { set leaf 0 }
+            }
+            if {!$leaf} continue
+            dict lappend leaves [$buffer findITerm A] {*}$values
+        }
+        foreach {iterm values} $leaves {
+            set late [expr {[tcl::mathop::+ {*}$values] / double([llength $values]) - $mean}]
+            if {$late <= $move_after} continue
+            set key [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            set result [move $iterm $late $aim $nets $arrival]
+            if {$result eq ""} continue
+            incr moved
+            utl::info FLW 979 [format "%s: leaf with %d port registers %.1f ps after the %s mean, now on %s (%.1f ps earlier)" \
+                                   $key [llength $values] $late $clock_name {*}$result]
         }
         utl::info FLW 977 [format "%s mean arrival %.1f ps over %d registers, bound %.1f ps" \
                                $clock_name $mean $count $bound]

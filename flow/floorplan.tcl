@@ -38,12 +38,13 @@ if {$macro_count != 10} {
 # Outline
 ################################################################################
 
-# The outline is fixed at RTL freeze.  It was computed from the frozen RTL's
-# synthesized area (cells 6,319.4 um2 with each flip-flop at its scan twin's
-# area, ten macros 14,044.8 um2) at 52% utilization and a 1.1:1 aspect ratio,
-# with the width snapped to the site and M5 pitches (0.432 um) and the
-# height to the row and M4 pitches (2.16 um):
-#   sqrt(20,364.2 / 0.52 / 1.1) = 188.7 um high, 207.5 um wide.
+# The outline is fixed at RTL freeze.  It is computed from the frozen RTL's
+# synthesized area (cells 6,330.5 um2 with each flip-flop at its scan twin's
+# area, ten macros 14,044.8 um2; runs R07 and R08) at 52% utilization and a
+# 1.1:1 aspect ratio, with the width rounded up to the site and M5 pitches
+# (0.432 um) and the height to the row and M4 pitches (2.16 um):
+#   sqrt(20,375.3 / 0.52 / 1.1) = 188.7 um high, 207.6 um wide,
+#   rounded up to 190.080 um (88 x 2.16) and 207.792 um (481 x 0.432).
 set core_width  207.792
 set core_height 190.080
 

@@ -80,7 +80,23 @@ proc chain_tail {port net} {
         set old [$input getNet]
         $input connect $net
     } else {
-        $bterm connect $net
+        # A port that was tied had no buffer from the flow's port buffering,
+        # which ran before the chains existed: it gets one here, at the pin,
+        # so that the chain's last flip-flop does not drive the port's load.
+        if {$old ne "NULL"} { $bterm disconnect }
+        set block [ord::get_db_block]
+        set index [regsub -all {[^0-9]} $port ""]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$index"]
+        set port_net [odb::dbNet_create $block "scan_out_net_$index"]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $port_net
+        $bterm connect $port_net
+        set box [$bterm getBBox]
+        set core [$block getCoreArea]
+        set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+        set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
     }
     if {$old ne "NULL" && [llength [loads_of $old]] == 0 && [llength [$old getBTerms]] == 0} {
         set tie [driver_of $old]
