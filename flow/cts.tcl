@@ -70,18 +70,51 @@ proc gate_driving {net} {
     return NULL
 }
 
-# Each SRAM joins the leaf net whose buffer is nearest to its clock pin, so
-# it sees the flip-flops' latency.
+# Each SRAM takes its clock from the leaf buffer nearest to its clock pin,
+# so it sees the flip-flops' latency.  The pin gets a copy of that buffer,
+# driven from the same tree net and placed beside the pin: hung on the leaf
+# net itself in R08, the SRAM pin's load and wire slowed the leaf's edges,
+# and two bank registers on it had a 66 ps clock slew at TT against 60 ps.
 set gates_moved {}
+set sram_buffers 0
 foreach {inst_name net_name} $sram_clock_nets {
     set inst [$block findInst $inst_name]
     set pin  [$inst findITerm clk]
     set root [$block findNet $net_name]
     set box  [$pin getBBox]
-    set leaf [nearest_leaf $root [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set leaf [nearest_leaf $root $pin_x $pin_y]
     if {$leaf ne "NULL"} {
-        $pin connect $leaf
-        utl::info FLW 972 "$inst_name/clk on [$leaf getName]"
+        set leaf_buffer NULL
+        foreach iterm [$leaf getITerms] {
+            if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                set leaf_buffer [$iterm getInst]
+            }
+        }
+        if {$leaf_buffer eq "NULL"} {
+            $pin connect $leaf
+            utl::info FLW 972 "$inst_name/clk on [$leaf getName]"
+            continue
+        }
+        set master [$leaf_buffer getMaster]
+        set buffer [odb::dbInst_create $block $master "clkbuf_sram_$sram_buffers"]
+        set net [odb::dbNet_create $block "clknet_sram_$sram_buffers"]
+        $net setSigType CLOCK
+        incr sram_buffers
+        [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+        [$buffer findITerm Y] connect $net
+        $pin connect $net
+        # Beside the pin, outside the macro and its halo, on the core.
+        set macro_box [$inst getBBox]
+        set core [$block getCoreArea]
+        set dbu [$block getDbUnitsPerMicron]
+        set x [expr {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ?
+                     [$macro_box xMin] - [$master getWidth] - 3 * $dbu : [$macro_box xMax] + 3 * $dbu}]
+        set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+        $buffer setLocation $x $pin_y
+        $buffer setPlacementStatus PLACED
+        utl::info FLW 972 "$inst_name/clk on [$buffer getName], a copy of [$leaf_buffer getName]"
         continue
     }
 

@@ -5,27 +5,29 @@
 # The port budgets count from the mean clock arrival of each clock, and the
 # registers on port paths must lie within 5% of the period (at least 30 ps)
 # of that mean.  The tree builder balances gated branches coarsely, so the
-# tile input's registers arrive up to 80 ps after the mean.  A late group is
-# moved up its tree: first the clock pin of its gate, or of the register
-# itself where no gate stands between, is connected to a nearby tree net
-# whose arrival brings the group near the mean; a group still late then has
-# the buffer of its leaf net moved to an earlier tree net, which takes the
-# whole leaf with it.  Only late groups move; no early one is found by the
-# tree builder here (R08 at sign-off: 23 ps ahead of the mean at most).
+# tile input's registers arrive up to 80 ps after the mean.  Late port
+# registers are moved up their tree: first a leaf whose port registers are
+# late, on average, has its buffer connected to a nearby, earlier tree net,
+# which takes the whole leaf with it; then a group still late has its own
+# clock pin, of its gate or of the register itself where no gate stands
+# between, connected to a nearby tree net whose arrival brings it near the
+# mean.  Only late groups move; no early one is found by the tree builder
+# here (R08 at sign-off: 23 ps ahead of the mean at most).
 #
 # The step runs twice: before timing repair, and again after it, since the
 # repair resizes port registers (R08: the reset synchronizer's output stage
 # became SDFHx4, and its leaf was 76 ps late at sign-off against 45.45 ps).
 namespace eval ::balance {
     variable corner ""
-    # Groups later than this share of the bound are moved, to about the
-    # target share after the mean (core_clk: 20.5 and 4.5 ps).  Estimated
-    # wires put the tile input's registers 20 to 25 ps nearer the mean than
-    # sign-off's extraction did in R08, so a group is moved well inside the
-    # bound.  The tile inputs are registered at the port, so the setup time
+    # Estimated wires put the tile input's registers 20 to 25 ps nearer the
+    # mean than sign-off's extraction did in R08, so a group later than the
+    # bound less this allowance (ps) is moved, to the bound less the aim
+    # allowance, or to the mean where that is nearer: core_clk moves groups
+    # later than 11.4 ps to the mean, fabric_clk those later than 66 ps to
+    # 55 ps.  The tile inputs are registered at the port, so the setup time
     # that a moved register takes from them is not needed there.
-    variable move_share 0.45
-    variable target_share 0.10
+    variable move_allowance 34.0
+    variable aim_allowance 45.0
     # A moved pin takes a tree net with a cell within this distance.
     variable reach_um 25.0
 }
@@ -125,6 +127,9 @@ proc ::balance::tree_nets {clock_name} {
 # registers' latencies grouped by the pin that moves: a gate's clock pin, or
 # the register's own.  Returns {mean count groups}.
 proc ::balance::measure {clock_name on_ports} {
+    # The arrivals are read from the timer's paths, which a slack query
+    # brings up to date after a move.
+    sta::worst_slack -max
     set total 0.0
     set count 0
     set groups {}
@@ -186,8 +191,8 @@ proc ::balance::move {iterm late aim nets arrival} {
 
 proc ::balance::run {} {
     variable corner
-    variable move_share
-    variable target_share
+    variable move_allowance
+    variable aim_allowance
     set corner [lindex [sta::scenes] 0]
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
@@ -198,53 +203,68 @@ proc ::balance::run {} {
         set clock_name [get_name $clock]
         set period [sta::time_sta_ui [$clock period]]
         set bound [expr {max(0.05 * $period, 30.0)}]
-        set move_after [expr {$move_share * $bound}]
-        set aim [expr {$target_share * $bound}]
+        set move_after [expr {$bound - $move_allowance}]
+        set aim [expr {max(0.0, $bound - $aim_allowance)}]
 
-        # Pass 1: the group's own pin moves to a nearby tree net.
+        # Passes 1 and 2: a late leaf takes its buffer up the tree, once or
+        # twice.  Its port registers are judged together, by their mean.
+        for {set round 1} {$round <= 2} {incr round} {
+            lassign [measure $clock_name $on_ports] mean count groups
+            if {$count == 0} break
+            set nets [tree_nets $clock_name]
+            set arrival {}
+            foreach entry $nets { dict set arrival [lindex $entry 0] [lindex $entry 2] }
+            set leaves {}
+            foreach {iterm values} $groups {
+                set buffer [driver [$iterm getNet]]
+                if {$buffer eq "NULL" || ![string match BUF* [[$buffer getMaster] getName]]} continue
+                # Only a leaf buffer moves: one that drives no other tree buffer.
+                set leaf 1
+                foreach load [[$iterm getNet] getITerms] {
+                    if {[$load isInputSignal] && [string match BUF* [[[$load getInst] getMaster] getName]]} { set leaf 0 }
+                }
+                if {!$leaf} continue
+                dict lappend leaves [$buffer findITerm A] {*}$values
+            }
+            set moves 0
+            foreach {iterm values} $leaves {
+                set late [expr {[tcl::mathop::+ {*}$values] / double([llength $values]) - $mean}]
+                if {$late <= $move_after} continue
+                set key [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+                set result [move $iterm $late $aim $nets $arrival]
+                if {$result eq ""} continue
+                incr moved
+                incr moves
+                utl::info FLW 979 [format "%s: leaf with %d port registers %.1f ps after the %s mean, now on %s (%.1f ps earlier)" \
+                                       $key [llength $values] $late $clock_name {*}$result]
+            }
+            if {$moves == 0} break
+            estimate_parasitics -placement
+        }
+
+        # Pass 3: a group still late moves its own pin, a gate's or a
+        # register's, to a nearby tree net.  A net takes at most three such
+        # pins, so that no leaf is slowed by the pins that it gains.
         lassign [measure $clock_name $on_ports] mean count groups
         if {$count == 0} continue
         set nets [tree_nets $clock_name]
         set arrival {}
         foreach entry $nets { dict set arrival [lindex $entry 0] [lindex $entry 2] }
+        set gained {}
         foreach {iterm values} $groups {
             set late [expr {[tcl::mathop::+ {*}$values] / double([llength $values]) - $mean}]
             if {$late <= $move_after} continue
+            set open {}
+            foreach entry $nets {
+                set name [[lindex $entry 0] getName]
+                if {![dict exists $gained $name] || [dict get $gained $name] < 3} { lappend open $entry }
+            }
             set key [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-            set result [move $iterm $late $aim $nets $arrival]
+            set result [move $iterm $late $aim $open $arrival]
             if {$result eq ""} continue
+            dict incr gained [lindex $result 0]
             incr moved
             utl::info FLW 976 [format "%s: %d port registers %.1f ps after the %s mean, now on %s (%.1f ps earlier)" \
-                                   $key [llength $values] $late $clock_name {*}$result]
-        }
-
-        # Pass 2: a group still late takes its leaf buffer with it.  Its
-        # port registers are judged together, by their mean.
-        estimate_parasitics -placement
-        lassign [measure $clock_name $on_ports] mean count groups
-        set nets [tree_nets $clock_name]
-        set arrival {}
-        foreach entry $nets { dict set arrival [lindex $entry 0] [lindex $entry 2] }
-        set leaves {}
-        foreach {iterm values} $groups {
-            set buffer [driver [$iterm getNet]]
-            if {$buffer eq "NULL" || ![string match BUF* [[$buffer getMaster] getName]]} continue
-            # Only a leaf buffer moves: one that drives no other tree buffer.
-            set leaf 1
-            foreach load [[$iterm getNet] getITerms] {
-                if {[$load isInputSignal] && [string match BUF* [[[$load getInst] getMaster] getName]]} { set leaf 0 }
-            }
-            if {!$leaf} continue
-            dict lappend leaves [$buffer findITerm A] {*}$values
-        }
-        foreach {iterm values} $leaves {
-            set late [expr {[tcl::mathop::+ {*}$values] / double([llength $values]) - $mean}]
-            if {$late <= $move_after} continue
-            set key [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-            set result [move $iterm $late $aim $nets $arrival]
-            if {$result eq ""} continue
-            incr moved
-            utl::info FLW 979 [format "%s: leaf with %d port registers %.1f ps after the %s mean, now on %s (%.1f ps earlier)" \
                                    $key [llength $values] $late $clock_name {*}$result]
         }
         utl::info FLW 977 [format "%s mean arrival %.1f ps over %d registers, bound %.1f ps" \

@@ -1,5 +1,5 @@
 ################################################################################
-# eco.tcl : last setup and hold repair on the routed block
+# eco.tcl : last setup, hold, slew and port-buffer repair on the routed block
 ################################################################################
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -21,35 +21,50 @@ write_db $::env(RESULTS_DIR)/5_route.odb
 # Extracted timing
 ################################################################################
 
+# The extraction is written out and read back for each corner.  Extracted
+# in place, with both library corners loaded, the parasitics of R08 read
+# -86.0 ps of hold at the slow corner where sign-off found none; read back
+# for each corner they gave sign-off's figures to 0.1 ps (-27.0 ps setup at
+# SS, -3.3 ps hold at FF).
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-backend_report "ECO start"
+set spef $::env(RESULTS_DIR)/5_4_eco.spef
+proc extracted_timing {label} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::spef
+    foreach scene [sta::scenes] { read_spef -corner $scene $::spef }
+    backend_report $label
+    utl::info FLW 984 [format "%s: %d slew, %d capacitance and %d fanout violations" $label \
+                           [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+                           [sta::max_fanout_violation_count]]
+}
+extracted_timing "ECO start"
 
-# A known setup miss that repair cannot mend stands, so that it alone does
-# not cost another detailed route: the scan-enable network's misses into
-# core_clk (up to 44 ps at global route in R08) wait for a change of the
-# design, since repair at the tree and global-route steps could not shorten
-# it.  ECO_SETUP_LIMIT (ps) overrides the 60 ps here.
-set setup_floor [expr {[env_var_exists_and_non_empty ECO_SETUP_LIMIT] ? -$::env(ECO_SETUP_LIMIT) : -60.0}]
-set clean 1
-foreach corner [sta::scenes] {
-    if {[sta::worst_slack -max -corner $corner] < $setup_floor || [sta::worst_slack -min -corner $corner] < 0} {
+# Output ports that a register drives with no buffer between.  The flow's
+# port buffering skips ports that are tied at synthesis, such as the scan
+# outputs before stitching.
+proc unbuffered_outputs {} {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT"} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { lappend found $bterm }
+        }
+    }
+    return $found
+}
+
+set clean [expr {[llength [unbuffered_outputs]] == 0 && [sta::max_slew_violation_count] == 0 &&
+                 [sta::max_capacitance_violation_count] == 0}]
+foreach scene [sta::scenes] {
+    if {[sta::worst_slack -max -corner $scene] < 0 || [sta::worst_slack -min -corner $scene] < 0} {
         set clean 0
     }
 }
 if {$clean} {
-    utl::info FLW 980 "Routed block meets timing, ECO left out"
-    exit
-}
-
-# The repair below is switched off.  In R08 its hold repair took the worst
-# hold slack from -86.0 to -27.5 ps, but the incremental global route after
-# it stopped with GRT-0116 (congestion), so no database came out; the
-# routed database is finished as it is and its misses stand in
-# signoff/pending until the incremental route is mended.
-set eco_repair 0
-if {!$eco_repair} {
-    utl::warn FLW 983 "Routed block misses timing; ECO repair switched off, database finished as routed"
+    utl::info FLW 980 "Routed block meets timing and limits, ECO left out"
     exit
 }
 
@@ -57,8 +72,8 @@ if {!$eco_repair} {
 # Repair
 ################################################################################
 
-# Cells are recorded by master and place, so that only nets on new, resized
-# or moved cells lose their wires.
+# Cells are recorded by master and place, so that only new, resized or moved
+# cells count as changed.
 array set before {}
 foreach inst [$block getInsts] {
     set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -67,21 +82,60 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} { set_dont_use $::env(DONT_USE_CELLS) }
-# Setup repair works on the worst tenth of the failing endpoints, which share
-# the scan-enable network, so that a round stays within the time of one
-# incremental route; hold repair takes every endpoint.
+
+# A buffer at each unbuffered output, placed at its pin.
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set core [$block getCoreArea]
+foreach bterm [unbuffered_outputs] {
+    set name [$bterm getName]
+    set index [regsub -all {[^0-9A-Za-z]} $name "_"]
+    set net [$bterm getNet]
+    $bterm disconnect
+    set buffer [odb::dbInst_create $block $buffer_master "eco_port_buffer_$index"]
+    set port_net [odb::dbNet_create $block "eco_port_net_$index"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    $bterm connect $port_net
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 985 "$name buffered by [$buffer getName]"
+}
+
+# Slew and capacitance first, then setup and hold with the flow's margins.
+# Setup repair works on the worst tenth of the failing endpoints, so that a
+# round stays within the time of one incremental route; hold repair takes
+# every endpoint.
+repair_design_helper
 set ::env(TNS_END_PERCENT) 10
 repair_timing_helper
+
+# Only new, resized and moved cells are legalized: every other placed cell
+# is held where the router has wired it.
+set held {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists before($name)]} continue
+    if {$before($name) ne [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+}
 set_placement_padding -global \
     -left  $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
+foreach inst $held { $inst setPlacementStatus PLACED }
 
+set changed 0
 set touched {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[info exists before($name)] &&
         $before($name) eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    incr changed
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
@@ -91,8 +145,9 @@ dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-utl::info FLW 981 "[dict size $touched] nets rerouted by the ECO"
-global_route -end_incremental
+utl::info FLW 981 "$changed cells new, resized or moved; [dict size $touched] nets rerouted by the ECO"
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 ################################################################################
 # Route, fill and save
@@ -105,7 +160,19 @@ append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args OR_K -or_k 1
-detailed_route {*}$route_args
+
+# An incremental detailed route can stop on a pin without an access point
+# (DRT-1231) on a net that the ECO did not touch.  The fallback routes every
+# signal net again along the kept guides.
+if {[catch {detailed_route {*}$route_args} message]} {
+    utl::warn FLW 986 "Incremental detailed route stopped ($message); every signal wire is routed again"
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    detailed_route {*}$route_args
+}
 
 # Rerouted nets can break the antenna rules again.
 set rounds 0
@@ -121,5 +188,4 @@ global_connect
 check_placement
 
 write_db $::env(RESULTS_DIR)/5_route.odb
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-backend_report "ECO end"
+extracted_timing "ECO end"
