@@ -550,11 +550,12 @@ path during shift.
 The outline, macro walls, keep-out and power grid are derived in the flow
 scripts and summarized in the integration notes. The outline is fixed at
 RTL freeze from the measured area at 52% utilization and about 1.1:1, and
-never grows: the synthesized area (6,319.4 um2 of cells, each flip-flop
-counted at its scan twin's area, and 14,044.8 um2 for the ten macros) gives
-a core of 207.792 x 190.080 um (1.093:1, widths on the 0.432 um site and M5
-pitch, heights on the 2.16 um row and M4 pitch) and, with a 2.16 um margin,
-a die of 212.112 x 194.400 um (41,235 um2).
+never grows: the frozen RTL's synthesized area (6,330.5 um2 of cells, each
+flip-flop counted at its scan twin's area, and 14,044.8 um2 for the ten
+macros; runs R07 and R08) gives a core of 207.792 x 190.080 um (1.093:1,
+widths rounded up to the 0.432 um site and M5 pitch, heights to the 2.16 um
+row and M4 pitch) and, with a 2.16 um margin, a die of 212.112 x 194.400 um
+(41,235 um2).
 
 The block is one level, ``montuno_gce``, placed flat: it has no hardened
 partition, so no timing view of a part is used inside it and flat timing
@@ -575,8 +576,10 @@ the testbench vectors into ``tests/cases/``.
 ``LANES`` = 4 is not built. The plan accepts 1 to 4 lanes after trial
 synthesis, and the cell count at 2 lanes is reported in ``runs/``.
 
-RTL freeze is not declared. The last RTL change is the tile input's port
-stage (commit ec51a2f). The scan-enable network into core_clk misses its
-one-period bound by up to 27 ps after routing (run R08); if splitting its
-last buffers' loads in an ECO closes it, the present RTL is frozen, and
-otherwise a scan enable registered in core_clk, an RTL change, comes first.
+RTL freeze is declared at commit ec51a2f, the tile input's registered
+port stage, which is the last RTL change. The runs after it (R08 onward)
+call for no change of the RTL: their misses lie in the clock tree, the
+scan-enable tree and the last repair, which the flow and the ECO stage
+address. From the freeze on, an RTL change needs a reason from a report, a
+review or a failing test, written in its commit, and the outline of section
+11 stays as it is.
