@@ -66,4 +66,4 @@ export FASTROUTE_TCL         = $(PROJECT_DIR)/flow/fastroute.tcl
 export PLACE_DENSITY         = 0.45
 export SKIP_REPORT_METRICS   = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
-export PRE_RESIZE_TCL        = $(PROJECT_DIR)/flow/resize.tcl
+export POST_RESIZE_TCL       = $(PROJECT_DIR)/flow/scan_enable_tree.tcl

@@ -33,9 +33,10 @@ proc extracted_timing {label} {
     write_spef $::spef
     foreach scene [sta::scenes] { read_spef -corner $scene $::spef }
     backend_report $label
-    utl::info FLW 984 [format "%s: %d slew, %d capacitance and %d fanout violations" $label \
-                           [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
-                           [sta::max_fanout_violation_count]]
+    # The fanout count is left out: sta::max_fanout_violation_count crashed
+    # on this database (signal 11 in CheckFanouts).
+    utl::info FLW 984 [format "%s: %d slew and %d capacitance violations" $label \
+                           [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 extracted_timing "ECO start"
 
