@@ -22,7 +22,7 @@ CTS_INPUTS    = $(FLOW_STAMPS)/place.sha256 flow/config_backend.mk flow/cts_prep
                 flow/cts.tcl flow/cts_balance.tcl flow/backend_report.tcl $(BACKEND_SDC)
 GRT_INPUTS    = $(FLOW_STAMPS)/cts.sha256 flow/route.tcl
 ROUTE_INPUTS  = $(FLOW_STAMPS)/grt.sha256
-ECO_INPUTS    = $(FLOW_STAMPS)/route.sha256 flow/eco.tcl flow/backend_report.tcl
+ECO_INPUTS    = $(FLOW_STAMPS)/route.sha256 flow/eco.tcl flow/cts_balance.tcl flow/backend_report.tcl
 FINISH_INPUTS = $(FLOW_STAMPS)/eco.sha256
 VIEWS_INPUTS  = $(FLOW_STAMPS)/finish.sha256 flow/views.tcl constraints/func.sdc constraints/shift.sdc
 

@@ -30,6 +30,15 @@ namespace eval ::balance {
     variable aim_allowance 45.0
     # A moved pin takes a tree net with a cell within this distance.
     variable reach_um 25.0
+    # The wire model: "placement" estimates the wires after each move; with
+    # "extracted" the parasitics already read are kept (the ECO stage).
+    variable parasitics
+    if {![info exists parasitics]} { set parasitics placement }
+}
+
+proc ::balance::estimate {} {
+    variable parasitics
+    if {$parasitics eq "placement"} { estimate_parasitics -placement }
 }
 
 # Rising-edge latency in ps at the slow corner, midway between the early and
@@ -100,13 +109,16 @@ proc ::balance::ancestors {net} {
     return $chain
 }
 
-# Tree and delay buffers of a clock ahead of every clock gate: {net points latency}
-# for each buffer that the tree builder placed, with the places of the
-# net's cells and the arrival at the buffer's output in ps.
+# Buffers of a clock's tree ahead of every clock gate: {net points latency}
+# for each, with the places of the net's cells and the arrival at the
+# buffer's output in ps.  Every buffer on the clock counts, the tree
+# builder's and the long-wire buffers that its wire repair adds (R11: the
+# reset synchronizer's leaf hung from one, wire8107, and was left 105 ps
+# late because that net was no candidate).
 proc ::balance::tree_nets {clock_name} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {![string match clkbuf* [$inst getName]] && ![string match delaybuf* [$inst getName]]} continue
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
         set output [$inst findITerm Y]
         if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
         set pin [sta::find_pin [$inst getName]/Y]
@@ -195,7 +207,7 @@ proc ::balance::run {} {
     variable aim_allowance
     set corner [lindex [sta::scenes] 0]
     set_propagated_clock [all_clocks]
-    estimate_parasitics -placement
+    estimate
 
     set on_ports [port_registers]
     set moved 0
@@ -239,7 +251,7 @@ proc ::balance::run {} {
                                        $key [llength $values] $late $clock_name {*}$result]
             }
             if {$moves == 0} break
-            estimate_parasitics -placement
+            estimate
         }
 
         # Pass 3: a group still late moves its own pin, a gate's or a
@@ -271,7 +283,7 @@ proc ::balance::run {} {
                                $clock_name $mean $count $bound]
     }
     utl::info FLW 978 "$moved clock pins moved toward the root"
-    estimate_parasitics -placement
+    estimate
 }
 
 ::balance::run

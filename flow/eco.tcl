@@ -1,5 +1,6 @@
 ################################################################################
-# eco.tcl : last setup, hold, slew and port-buffer repair on the routed block
+# eco.tcl : port-register balance and last setup, hold, slew and port-buffer
+#           repair on the routed block, then a full detailed route
 ################################################################################
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -57,18 +58,6 @@ proc unbuffered_outputs {} {
     return $found
 }
 
-set clean [expr {[llength [unbuffered_outputs]] == 0 && [sta::max_slew_violation_count] == 0 &&
-                 [sta::max_capacitance_violation_count] == 0}]
-foreach scene [sta::scenes] {
-    if {[sta::worst_slack -max -corner $scene] < 0 || [sta::worst_slack -min -corner $scene] < 0} {
-        set clean 0
-    }
-}
-if {$clean} {
-    utl::info FLW 980 "Routed block meets timing and limits, ECO left out"
-    exit
-}
-
 ################################################################################
 # Repair
 ################################################################################
@@ -83,6 +72,14 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} { set_dont_use $::env(DONT_USE_CELLS) }
+
+# Port-path registers near their clock's mean arrival, judged this time on
+# the extracted wires, which read sign-off's figures: the tree step's
+# estimate put the tile input's registers 20 to 25 ps nearer the mean than
+# sign-off found in R08.  The moved clock pins are routed again below, and
+# the repair after this sees the hold paths that the moves shortened.
+namespace eval ::balance { variable parasitics extracted }
+source $::env(PROJECT_DIR)/flow/cts_balance.tcl
 
 # A buffer at each unbuffered output, placed at its pin.
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
@@ -106,15 +103,16 @@ foreach bterm [unbuffered_outputs] {
 }
 
 # Slew and capacitance first, then setup and hold with the flow's margins.
-# Setup repair works on the worst tenth of the failing endpoints, so that a
-# round stays within the time of one incremental route; hold repair takes
+# Setup repair works on the worst tenth of the failing endpoints, which
+# share the scan-enable tree, to bound the repair's time; hold repair takes
 # every endpoint.
 repair_design_helper
 set ::env(TNS_END_PERCENT) 10
 repair_timing_helper
 
 # Only new, resized and moved cells are legalized: every other placed cell
-# is held where the router has wired it.
+# is held where it is, so that the timing read before the repair still
+# holds for it.
 set held {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -131,28 +129,35 @@ detailed_placement
 foreach inst $held { $inst setPlacementStatus PLACED }
 
 set changed 0
-set touched {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[info exists before($name)] &&
         $before($name) eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
     incr changed
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
-    }
 }
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-utl::info FLW 981 "$changed cells new, resized or moved; [dict size $touched] nets rerouted by the ECO"
+utl::info FLW 981 "$changed cells new, resized or moved by the ECO"
 global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 ################################################################################
 # Route, fill and save
 ################################################################################
+
+# Every signal net is routed again along the global route's guides.  With
+# only the touched nets' wires removed (R09, on R08's database), the
+# detailed router routed every net that has a guide over the kept wires,
+# and its first iteration ended with 1,451,733 violations; R08's own first
+# iteration, from no wires, ended with 13,482.
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rerouted
+    }
+}
+utl::info FLW 982 "$rerouted signal nets routed again"
 
 # The router takes the platform's settings, as in the flow's own step.
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
@@ -161,19 +166,7 @@ append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args OR_K -or_k 1
-
-# An incremental detailed route can stop on a pin without an access point
-# (DRT-1231) on a net that the ECO did not touch.  The fallback routes every
-# signal net again along the kept guides.
-if {[catch {detailed_route {*}$route_args} message]} {
-    utl::warn FLW 986 "Incremental detailed route stopped ($message); every signal wire is routed again"
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-    detailed_route {*}$route_args
-}
+detailed_route {*}$route_args
 
 # Rerouted nets can break the antenna rules again.
 set rounds 0
