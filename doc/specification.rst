@@ -532,6 +532,27 @@ FRAME_ERROR
 Every crossing is bounded by ``set_max_delay -ignore_clock_latency`` of
 0.909 ns with a hold false path.
 
+9.4 Clock trees
+---------------
+
+Each clock has one tree from its pin on the south edge, built by the flow's
+tree builder from BUFx12 (LVT), with the tree wires estimated on M5, the
+layer that carries them. The ten SRAM clock pins are left out of the
+builder's sinks, since it would give them a tree of their own clocked
+ahead of the flip-flops. Once the tree is built, each transpose-buffer SRAM
+takes a copy of the leaf buffer nearest to its clock pin, driven from the
+same tree net and placed beside the pin, so that it sees the flip-flops'
+latency without loading their leaf; the kernel stores' clock gate moves to
+the nearest register leaf.
+
+The port budgets count from each clock's mean arrival at its registers, and
+the registers on port paths (from data inputs, to outputs, scan ports
+included) are held within 5% of the period of that mean, 45.45 ps at
+core_clk. A balance step moves late leaves, and then late registers or
+gates, onto earlier nets of their tree nearby: once before the tree step's
+timing repair and once after it, since the repair resizes registers, and
+again in the ECO stage on the extracted wires.
+
 10. Test
 ========
 
@@ -540,7 +561,11 @@ floorplan and stitched by placement after global placement: eight chains on
 ``core_clk`` and one on ``fabric_clk``, no chain crossing a domain and none
 ending on a synchronizer's first stage. Every clock gate is a
 ``gce_clock_gate`` whose test enable is ``scan_en``. The SRAM chip enables
-are held low while ``scan_en`` is high. The synchronized reset needs no
+are held low while ``scan_en`` is high. ``scan_en`` reaches about 8,300
+pins. After the placement repair, each net of its buffer tree that drives
+more than 20 scan-enable pins has them split by place, one BUFx6f for each
+part, so that the last stage's slew and the flip-flops' scan-enable setup
+stay low. The synchronized reset needs no
 bypass, because a scan flip-flop takes its scan input rather than the reset
 path during shift.
 
