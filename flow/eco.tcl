@@ -81,7 +81,14 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} { set_dont_use $::env(DONT_US
 namespace eval ::balance { variable parasitics extracted }
 source $::env(PROJECT_DIR)/flow/cts_balance.tcl
 
-# A buffer at each unbuffered output, placed at its pin.
+# Slew and capacitance first, then setup and hold with the flow's margins,
+# on every failing endpoint (R09 repaired the worst tenth and kept -14.8 ps).
+repair_design_helper
+repair_timing_helper
+
+# A buffer at each unbuffered output, placed at its pin.  It goes in after
+# the repair, which removes buffers where that gains time and in R08 left
+# scan_out[7] on its flip-flop, behind a hold buffer.
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set core [$block getCoreArea]
 foreach bterm [unbuffered_outputs] {
@@ -101,14 +108,6 @@ foreach bterm [unbuffered_outputs] {
     $buffer setPlacementStatus PLACED
     utl::info FLW 985 "$name buffered by [$buffer getName]"
 }
-
-# Slew and capacitance first, then setup and hold with the flow's margins.
-# Setup repair works on the worst tenth of the failing endpoints, which
-# share the scan-enable tree, to bound the repair's time; hold repair takes
-# every endpoint.
-repair_design_helper
-set ::env(TNS_END_PERCENT) 10
-repair_timing_helper
 
 # Only new, resized and moved cells are legalized: every other placed cell
 # is held where it is, so that the timing read before the repair still
