@@ -13,7 +13,9 @@ Each run is listed with the furthest stage it reached. Timing is at the slow
 corner (SS, 0.63 V, 100 C) with 5% OCV and 27 ps of setup uncertainty, ideal
 clocks before the clock tree; hold is at the fast corner. Overflow is from
 the global-route estimate. R08's figures are sign-off's, on the extracted
-layout. DRC counts the errors that sign-off judges. Cells count standard cells without
+layout; R09's are the ECO stage's own extraction, read back for each
+corner, and R10's are from before the tree step's repair, where it was
+stopped. DRC counts the errors that sign-off judges. Cells count standard cells without
 taps or fill.
 
 =====  ===========  ===============  ===========  ==========  ==========  ========  =====  =================
@@ -27,6 +29,8 @@ R05    pre-commit   global route     -36.6 ps     -160.5 ps   +1.7 ps     0     
 R06    e7eed85      clock tree       -35.8 ps     -27,512 ps  +9.2 ps     n/a       n/a    50,998 cells
 R07    a7271ee      global route     -34.9 ps     -25,258 ps  n/a         0         n/a    50,990 cells at CTS
 R08    2641df3      sign-off         -27.0 ps     -1,554 ps   -3.3 ps     0         0      52,186 cells routed
+R09    see record   ECO trial        -22.0 ps     -1,162 ps   +7.8 ps     n/a       n/a    on R08's database
+R10    f3cd416      clock tree       -355.5 ps    -988 ns     -214.5 ps   n/a       n/a    44,356 cells at CTS
 =====  ===========  ===============  ===========  ==========  ==========  ========  =====  =================
 
 2. Records
@@ -40,6 +44,8 @@ R08    2641df3      sign-off         -27.0 ps     -1,554 ps   -3.3 ps     0     
 * ``R06.rst`` : clock tree with scan_en timed against fabric_clk
 * ``R07.rst`` : the tile input's port stage through global route
 * ``R08.rst`` : first routed database, GDS and whole sign-off run
+* ``R09.rst`` : ECO trials on R08's routed database
+* ``R10.rst`` : a fanout limit for the scan-enable tree, stopped at the tree step
 
 3. Recorded figures
 ===================
