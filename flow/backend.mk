@@ -92,11 +92,14 @@ do-views:
 # The own checks run whatever the sign-off verdict, and either failing fails
 # the target.
 SIGNOFF_JOBS ?= 8
+# --record writes runs/signoff.csv from this run's figures (a release run
+# takes it when the figures have moved on from the recorded ones).
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 signoff: finish
 	@status=0; \
-	  $(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) || status=$$?; \
+	  $(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=$$?; \
 	  $(MAKE) --no-print-directory -k xsim check-stack scan-shift clock-tree ir-report vt-share check-floorplan || status=1; \
 	  exit $$status
 
