@@ -92,8 +92,8 @@ do-views:
 # The own checks run whatever the sign-off verdict, and either failing fails
 # the target.
 SIGNOFF_JOBS ?= 8
-# --record writes runs/signoff.csv from this run's figures (a release run
-# takes it when the figures have moved on from the recorded ones).
+# SIGNOFF_FLAGS=--record writes runs/signoff.csv from the run's figures, for
+# a run whose figures are to become the record that later runs are held to.
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
