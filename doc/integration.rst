@@ -11,7 +11,7 @@ Montuno-GCE integration notes
 
 Montuno-GCE is one flat hard block on the chip's seven-metal ASAP7 stack. It
 uses M1 to M7 for signals and supplies and has no shape on M8, M9, V7 or V8.
-The figures below are from the finished database of run R08 (``runs/``).
+The figures below are from the finished database of run R11 (``runs/``).
 The outline is fixed in the floorplan script.
 
 ====================  ==========================================
@@ -20,8 +20,8 @@ Item                  Value
 Die                   212.112 x 194.400 um (41,235 um2)
 Core                  207.792 x 190.080 um, 2.16 um inside the die
 Macros                ten ``fakeram_256x128``
-Instances             52,186 cells (7,381 um2), 8,406 taps, 10 macros, 93,533 fill cells
-Utilization           54.9% of the core (cells, taps and macros)
+Instances             52,266 cells (7,415 um2), 8,406 taps, 10 macros, 93,512 fill cells
+Utilization           55.0% of the core (cells, taps and macros)
 Keep-out              20 x 20 um at the northeast corner of the die, empty on every layer
 ====================  ==========================================
 
@@ -41,7 +41,7 @@ on the north and south edges, which are the block's supply pins. With no M8
 or M9 the chip grid cannot cross the block, so it must join every strap end
 on both edges. The straps under the keep-out are fed from the south only.
 The block's own static drop is at most 3% of 0.7 V with each SRAM counted at
-5 mW. Sign-off's analysis of R08 gave 2.64% on VDD and 2.67% on VSS at the
+5 mW. Sign-off's analysis of R11 gave 2.67% on VDD and 2.42% on VSS at the
 workload's 102 mW (typical corner, SRAM power as stated), fed at the 138 M7
 pin shapes of each net. A chip grid that adds drop at the strap ends takes it from the same
 budget, because the drops add.

@@ -149,3 +149,5 @@ Own checks, run by the same target:
 Next: an ECO round with a working incremental route (split the scan-enable
 loads, hold on the two scan inputs, the seven slew pins, buffers on the scan
 outputs), and the port-register balance judged by sign-off's rule.
+
+The picture of the finished database is ``img/routed_r08.png``.

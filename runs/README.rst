@@ -12,7 +12,7 @@ Montuno-GCE runs
 Each run is listed with the furthest stage it reached. Timing is at the slow
 corner (SS, 0.63 V, 100 C) with 5% OCV and 27 ps of setup uncertainty, ideal
 clocks before the clock tree; hold is at the fast corner. Overflow is from
-the global-route estimate. R08's figures are sign-off's, on the extracted
+the global-route estimate. R08's and R11's figures are sign-off's, on the extracted
 layout; R09's are the ECO stage's own extraction, read back for each
 corner, and R10's are from before the tree step's repair, where it was
 stopped. DRC counts the errors that sign-off judges. Cells count standard cells without
@@ -31,6 +31,7 @@ R07    a7271ee      global route     -34.9 ps     -25,258 ps  n/a         0     
 R08    2641df3      sign-off         -27.0 ps     -1,554 ps   -3.3 ps     0         0      52,186 cells routed
 R09    see record   ECO trial        -22.0 ps     -1,162 ps   +7.8 ps     n/a       n/a    on R08's database
 R10    f3cd416      clock tree       -355.5 ps    -988 ns     -214.5 ps   n/a       n/a    44,356 cells at CTS
+R11    7cfab2f      sign-off         -4.2 ps      -5.9 ps     -12.1 ps    0         0      52,266 cells routed
 =====  ===========  ===============  ===========  ==========  ==========  ========  =====  =================
 
 2. Records
@@ -46,11 +47,12 @@ R10    f3cd416      clock tree       -355.5 ps    -988 ns     -214.5 ps   n/a   
 * ``R08.rst`` : first routed database, GDS and whole sign-off run
 * ``R09.rst`` : ECO trials on R08's routed database
 * ``R10.rst`` : a fanout limit for the scan-enable tree, stopped at the tree step
+* ``R11.rst`` : scan-enable split, SRAM clock buffers, balance and ECO, to sign-off
 
 3. Recorded figures
 ===================
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run. It
 is written by ``signoff run signoff/montuno_gce.toml --record`` (here the
-second whole run of R08) and not edited; the sign-off check ``record``
+whole run of R11, by ``make signoff SIGNOFF_FLAGS=--record``) and not edited; the sign-off check ``record``
 compares later runs with it.
