@@ -565,7 +565,9 @@ are held low while ``scan_en`` is high. ``scan_en`` reaches about 8,300
 pins. After the placement repair, each net of its buffer tree that drives
 more than 20 scan-enable pins has them split by place, one BUFx6f for each
 part, so that the last stage's slew and the flip-flops' scan-enable setup
-stay low. The synchronized reset needs no
+stay low. A scan input or output that the flow's port buffering left
+without a buffer, because synthesis found it unread or tied, gets one at
+the stitching. The synchronized reset needs no
 bypass, because a scan flip-flop takes its scan input rather than the reset
 path during shift.
 

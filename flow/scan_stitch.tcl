@@ -67,7 +67,30 @@ proc chain_head {port} {
         set buffer [[lindex $loads 0] getInst]
         return [[$buffer findITerm Y] getNet]
     }
-    return $net
+    if {[llength $loads] > 0} { return $net }
+    # An input that nothing read had no buffer from the flow's port
+    # buffering, which ran before the chains existed (R11: scan_in[6] and
+    # scan_in[7] reached their first flip-flops directly): it gets one here.
+    set block [ord::get_db_block]
+    set index [regsub -all {[^0-9]} $port ""]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_in_buffer_$index"]
+    set chain_net [odb::dbNet_create $block "scan_in_net_$index"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $chain_net
+    place_at_pin $buffer $bterm
+    return $chain_net
+}
+
+# Places a new cell at a port's pin, inside the core, for legalization.
+proc place_at_pin {inst bterm} {
+    set block [ord::get_db_block]
+    set box [$bterm getBBox]
+    set core [$block getCoreArea]
+    set master [$inst getMaster]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
 }
 
 # Drives a scan output port from net, and removes the tie cell it replaces.
@@ -91,12 +114,7 @@ proc chain_tail {port net} {
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $port_net
         $bterm connect $port_net
-        set box [$bterm getBBox]
-        set core [$block getCoreArea]
-        set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
-        set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
+        place_at_pin $buffer $bterm
     }
     if {$old ne "NULL" && [llength [loads_of $old]] == 0 && [llength [$old getBTerms]] == 0} {
         set tie [driver_of $old]

@@ -61,7 +61,8 @@ which the ECO stage's repair timed before the clock nets that its balance
 had moved were routed; the reset synchronizer's output register, 49.7 ps
 from the mean at SS and with a 108 ps clock slew at TT, after the balance
 hung its clock pin on a distant tree net; no input buffer on scan_in[6]
-and scan_in[7]. Four lanes are not built. The accuracy of the block
+and scan_in[7] (the stitching now buffers every scan input that has none,
+which no routed run has used yet). Four lanes are not built. The accuracy of the block
 floating point is limited by the worst-case output shift to 1 LSB plus
 2^-6 of the tile's largest circular value (specification, section 2.5).
 
