@@ -174,4 +174,5 @@ Next
 * The balance takes no net whose nearest point is far from the moved pin:
   the reach should count from the net's wire, or the moved pin's stub
   should be bounded.
-* A buffer on every scan input that has none, at stitching.
+* A buffer on every scan input that has none, at stitching: in the flow
+  since commit 3d90215, not yet through a routed run.
