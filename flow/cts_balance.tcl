@@ -316,6 +316,88 @@ proc ::balance::prune {} {
     return $removed
 }
 
+# Clock pins far from their leaf: the tree builder clusters by its own
+# measure, and in R13 it hung u_ahb.kexp_top[6] 93 um from the buffer of
+# clknet_leaf_23_fabric_clk, whose two other registers stand 47 um on the
+# other side, which gave that pin 81.4 ps of clock slew at TT against 60 ps
+# at sign-off (81.4 ps at SS on estimated wires at the tree step).  Before
+# the balance, every register clock pin over the slew bound moves to the
+# tree net, ahead of every gate, that has a pin or driver nearest to it
+# within the reach, among those whose arrival there lies between the pin's
+# own and the clock's mean (10 ps either side), so that no register moves
+# away from the mean by more than that; the settle takes back a move that
+# leaves the new net over the bound.  Gated pins and pins with no such net
+# are reported and stay.
+proc ::balance::stubs {} {
+    variable corner
+    variable slew_bound
+    variable reach_um
+    variable refused {}
+    variable pending {}
+    if {$::balance::parasitics ne "placement"} { return 0 }
+    set corner [lindex [sta::scenes] 0]
+    set_propagated_clock [all_clocks]
+    estimate
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set reach [expr {$reach_um * $dbu}]
+    set moved 0
+    foreach clock [all_clocks] {
+        set clock_name [get_name $clock]
+        lassign [snapshot $clock_name {}] mean count groups nets
+        if {$count == 0} continue
+        set far {}
+        foreach pin [all_registers -clock $clock_name -clock_pins] {
+            if {[string match fakeram* [get_property [$pin instance] ref_name]]} continue
+            if {[get_property $pin slew_max] > $slew_bound} { lappend far $pin }
+        }
+        foreach pin $far {
+            set slew [get_property $pin slew_max]
+            set iterm [sta::sta_to_db_pin $pin]
+            set net [$iterm getNet]
+            set here [latency $pin $clock_name]
+            set key [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            set gate [driver [lindex [ancestors $net] end]]
+            if {$here eq "" || ($gate ne "NULL" && [string match ICG* [[$gate getMaster] getName]])} {
+                utl::warn FLW 944 [format "%s: %.1f ps of clock slew, below a clock gate, stays on %s" $key $slew [$net getName]]
+                continue
+            }
+            set low  [expr {min($here, $mean) - 10.0}]
+            set high [expr {max($here, $mean) + 10.0}]
+            lassign [[$iterm getInst] getLocation] px py
+            set best ""
+            set best_distance -1
+            foreach entry $nets {
+                lassign $entry candidate points
+                if {$candidate eq $net} continue
+                foreach {x y there} $points {
+                    set distance [expr {abs($x - $px) + abs($y - $py)}]
+                    if {$distance > $reach || $there < $low || $there > $high} continue
+                    if {$best_distance < 0 || $distance < $best_distance} {
+                        set best $candidate
+                        set best_distance $distance
+                        set arrival $there
+                    }
+                }
+            }
+            if {$best eq ""} {
+                utl::warn FLW 944 [format "%s: %.1f ps of clock slew, no tree net within %.0f um arrives between %.1f and %.1f ps" \
+                                       $key $slew $reach_um $low $high]
+                continue
+            }
+            lappend pending [list $iterm $net $best [net_slew $best]]
+            $iterm connect $best
+            incr moved
+            utl::info FLW 945 [format "%s: %.1f ps of clock slew on %s, now on %s %.1f um away (%.1f ps, was %.1f ps; mean %.1f ps)" \
+                                   $key $slew [$net getName] [$best getName] [expr {$best_distance / double($dbu)}] \
+                                   $arrival $here $mean]
+        }
+        incr moved -[settle]
+    }
+    prune
+    utl::info FLW 946 "$moved clock pins over the slew bound moved to a nearer tree net"
+    return $moved
+}
+
 proc ::balance::run {} {
     variable corner
     variable move_allowance
@@ -323,6 +405,7 @@ proc ::balance::run {} {
     set corner [lindex [sta::scenes] 0]
     set_propagated_clock [all_clocks]
     estimate
+    stubs
 
     set on_ports [port_registers]
     set moved 0
@@ -578,13 +661,22 @@ proc ::balance::launch {} {
             set wanted [expr {min($wanted, ($room - $launch_margin) / 2.0)}]
             if {$wanted < 5.0} continue
             set key [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            # Each move is settled at once: a move taken back for slew (R13:
+            # u_kernel.slot_word_q[0] on clknet_3_3__leaf_core_clk_regs, 60.6
+            # ps) leaves the group its own buffer, as pass 4 gives port groups.
             set result [move $iterm $clock_name $late [expr {$late - $wanted}] $nets]
+            if {$result ne "" && [settle] == 0} {
+                incr moved
+                utl::info FLW 968 [format "%s: %d registers launching %s %.1f ps after the %s mean, now on %s (%.1f ps earlier)" \
+                                       $key [llength $members] $endpoint $late $clock_name {*}$result]
+                continue
+            }
+            set result [own_buffer $iterm $clock_name $late [expr {$late - $wanted}]]
             if {$result eq ""} continue
             incr moved
-            utl::info FLW 968 [format "%s: %d registers launching %s %.1f ps after the %s mean, now on %s (%.1f ps earlier)" \
+            utl::info FLW 947 [format "%s: %d registers launching %s %.1f ps after the %s mean, now on %s from %s (%.1f ps earlier)" \
                                    $key [llength $members] $endpoint $late $clock_name {*}$result]
         }
-        incr moved -[settle]
     }
     utl::info FLW 967 "$moved launch clock pins moved toward the root"
     prune

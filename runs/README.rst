@@ -34,6 +34,7 @@ R10    f3cd416      clock tree       -355.5 ps    -988 ns     -214.5 ps   n/a   
 R11    7cfab2f      sign-off         -4.2 ps      -5.9 ps     -12.1 ps    0         0      52,266 cells routed
 R12    451a954      ECO (failed)     -11.6 ps     -49.0 ps    -0.7 ps     0         n/a    47,059 cells at CTS
 R13    36a5f3f      sign-off         -19.1 ps     -52.7 ps    +0.06 ps    0         0      47,502 cells placed
+R14    see record   clock tree       -21.0 ps     -55.9 ps    +10.0 ps    n/a       n/a    47,182 cells at CTS
 =====  ===========  ===============  ===========  ==========  ==========  ========  =====  =================
 
 2. Records
@@ -52,6 +53,7 @@ R13    36a5f3f      sign-off         -19.1 ps     -52.7 ps    +0.06 ps    0     
 * ``R11.rst`` : scan-enable split, SRAM clock buffers, balance and ECO, to sign-off
 * ``R12.rst`` : scan chains ordered by clock leaf, slew-bounded balance, ECO rounds
 * ``R13.rst`` : own tree buffers for late port groups, the ECO's repair rounds, sign-off
+* ``R14.rst`` : far clock pins moved to a nearer leaf, own buffers for late launches, tree step only
 * ``VIEWS.rst`` : hand-off views of R11 and their read-back
 
 3. Recorded figures

@@ -72,7 +72,13 @@ Open (each in `signoff/pending` with its figure, R13):
   router), so they are off, and the routed database is handed to the
   finishing steps as it is (`runs/R13.rst`).
 - Clock slew of 81.4 ps at TT on 2 fabric_clk pins, where the tree builder
-  hung a register 93 um from its leaf buffer.
+  hung a register 93 um from its leaf buffer. The flow of the commit after
+  cc1b521 moves such a pin to a leaf 1.8 um away at the tree step (R14,
+  `runs/R14.rst`); that flow has not been routed or signed off, so the row
+  stays open with R13's figure.
+- The setup miss had a fourth attempt in R14 (an own buffer for the late
+  launch register), which found no buffer within the slew bound; nothing
+  moved.
 - Release 1.0 is not named. A `--release` run on R13's build gave SIGNOFF FAIL on the same items (`runs/R13.rst`).
 - The timing models of the views are optimistic against the block (no
   derates, no minimum clock-to-output), as the integration notes state.
