@@ -55,7 +55,10 @@ route: grt
 # The repair rounds are off: on R13's routed database every repair that
 # changes a net either found a broken tree in the global routes read back
 # (RSZ-0074) or, with none loaded, crashed in the global router (signal 11).
-# ECO_ROUNDS=3 runs them.
+# ECO_ROUNDS=3 runs them.  Between the balance and the repair rounds, the vt
+# step chooses threshold-voltage swaps on the extracted block, which change
+# no wire, and the vt_apply step puts them into round 0's database in a
+# session of its own (flow/eco.tcl).
 ECO_ROUNDS ?= 0
 ECO_RUN     = $(BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
 ECO_STATUS  = $(FLOW_RESULTS)/5_4_eco.status
@@ -68,6 +71,12 @@ eco: route
 do-eco:
 	rm -f $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_4_eco_*.odb $(ECO_STATUS)
 	ECO_STEP=balance ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_eco_0.odb $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_0
+	test -f $(FLOW_RESULTS)/5_4_eco_0.odb -a -f $(ECO_STATUS)
+	rm -f $(FLOW_RESULTS)/5_4_eco_vt.swaps
+	ECO_STEP=vt ECO_INPUT=5_4_eco_0.odb ECO_OUTPUT=5_4_eco_vt_scratch.odb $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_vt
+	test -f $(FLOW_RESULTS)/5_4_eco_vt.swaps
+	rm -f $(ECO_STATUS) $(FLOW_RESULTS)/5_4_eco_vt_scratch.odb
+	ECO_STEP=vt_apply ECO_INPUT=5_4_eco_0.odb ECO_OUTPUT=5_4_eco_0.odb $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_vt_apply
 	test -f $(FLOW_RESULTS)/5_4_eco_0.odb -a -f $(ECO_STATUS)
 	@round=0; best=0; last=$$(sed -n 's/^worst //p' $(ECO_STATUS)); \
 	while ! grep -q '^clean 1' $(ECO_STATUS) && [ $$round -lt $(ECO_ROUNDS) ]; do \

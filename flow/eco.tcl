@@ -20,6 +20,26 @@ set_propagated_clock [all_clocks]
 # net until they are tied (R08 at global route: 20,710 such pins).
 global_connect
 
+# The threshold-voltage swaps that the vt step chose on the extracted block
+# in a session of its own (see below) go in before the database is written,
+# since a database written after an extraction loses the router's patches.
+# An LVT cell and its SLVT twin differ in the LEF only by the threshold
+# layer of their obstruction, so no wire changes.
+if {$step eq "vt_apply"} {
+    set swaps [open $::env(RESULTS_DIR)/5_4_eco_vt.swaps]
+    set swapped 0
+    while {[gets $swaps line] >= 0} {
+        lassign $line name master_name
+        set inst [$block findInst $name]
+        set master [[ord::get_db] findMaster $master_name]
+        if {$inst eq "NULL" || $master eq "NULL"} { utl::error FLW 992 "vt swap $line: no such cell or master" }
+        $inst swapMaster $master
+        incr swapped
+    }
+    close $swaps
+    utl::info FLW 993 "$swapped threshold-voltage swaps applied"
+}
+
 # extract_parasitics drops the router's patches from the database, so the
 # routed database is written first; a round that changes it writes it again.
 write_db $output
@@ -271,6 +291,162 @@ if {$step eq "repair"} {
     buffer_outputs
     utl::info FLW 981 "[legalize $before] cells new, resized or moved by the ECO"
     route_again "ECO repair" afresh
+}
+
+################################################################################
+# Threshold-voltage swaps
+################################################################################
+
+# The last misses of a routed block, judged on its extracted wires, are
+# fixed by swapping cells for their twins of the other threshold voltage,
+# which share every pin and wire (the repair rounds above, which resize and
+# buffer, fail on this block).  A setup path that misses at the slow corner
+# has its LVT cells swapped to SLVT, worst endpoint first; the swaps of a
+# path are taken back where they make the worst hold at the fast corner
+# worse than it was and below zero.  A hold path that misses at the fast
+# corner has its SLVT cells swapped back to LVT where the slow corner keeps
+# 20 ps of setup through them.  A net over its slew limit has an LVT driver
+# swapped to SLVT.  Tree cells and clock gates are left alone.  The swaps
+# are written out; the vt_apply step puts them in a fresh session.
+if {$step eq "vt"} {
+    set ::vt_slew_limit 320.0
+    set slow [lindex [sta::scenes] 0]
+    set fast [lindex [sta::scenes] end]
+    set chosen {}
+    proc twin {inst from to} {
+        set name [[$inst getMaster] getName]
+        if {![string match "*_ASAP7_75t_$from" $name]} { return "NULL" }
+        return [[ord::get_db] findMaster [string range $name 0 end-[string length $from]]$to]
+    }
+    proc swappable {inst} {
+        if {[string match ICG* [[$inst getMaster] getName]]} { return 0 }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { return 0 }
+        }
+        return 1
+    }
+    proc path_insts {end} {
+        set found {}
+        foreach pin [[$end path] pins] {
+            if {[get_property $pin is_register_clock]} continue
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "NULL" || $iterm eq ""} continue
+            set inst [$iterm getInst]
+            if {$inst ni $found} { lappend found $inst }
+        }
+        return $found
+    }
+    proc swap_all {insts from to} {
+        set done {}
+        foreach inst $insts {
+            if {![swappable $inst]} continue
+            set master [twin $inst $from $to]
+            if {$master eq "NULL"} continue
+            lappend done [list $inst [$inst getMaster]]
+            $inst swapMaster $master
+        }
+        return $done
+    }
+    proc undo {done} {
+        foreach entry $done { lassign $entry inst master; $inst swapMaster $master }
+    }
+    proc record {done} {
+        foreach entry $done {
+            lassign $entry inst
+            dict set ::chosen [$inst getName] [[$inst getMaster] getName]
+        }
+    }
+
+    # Setup at the slow corner.
+    set hold_before [sta::worst_slack -min -corner $fast]
+    set tried {}
+    for {set pass 0} {$pass < 200} {incr pass} {
+        set ends [find_timing_paths -path_delay max -scenes $slow -slack_max 0.0 -group_path_count 50 -endpoint_path_count 1 -sort_by_slack]
+        set end ""
+        foreach candidate $ends {
+            set key [get_full_name [[$candidate vertex] pin]]
+            if {![dict exists $tried $key]} { set end $candidate; break }
+        }
+        if {$end eq ""} break
+        dict set tried $key 1
+        set slack [sta::time_sta_ui [$end slack]]
+        set done [swap_all [path_insts $end] L SL]
+        if {[llength $done] == 0} {
+            utl::info FLW 994 [format "vt: setup %.1f ps at %s, no LVT cell on its path" $slack $key]
+            continue
+        }
+        set hold_now [sta::worst_slack -min -corner $fast]
+        if {$hold_now < 0 && $hold_now < $hold_before} {
+            undo $done
+            utl::info FLW 994 [format "vt: setup %.1f ps at %s, %d swaps taken back for hold (%.1f ps)" \
+                                   $slack $key [llength $done] $hold_now]
+            continue
+        }
+        record $done
+        utl::info FLW 995 [format "vt: setup %.1f ps at %s, %d cells to SLVT, now %.1f ps" $slack $key \
+                               [llength $done] [sta::worst_slack -max -corner $slow]]
+        # The same endpoint may need its next path.
+        dict unset tried $key
+    }
+
+    # Hold at the fast corner.
+    set tried {}
+    for {set pass 0} {$pass < 200} {incr pass} {
+        set ends [find_timing_paths -path_delay min -scenes $fast -slack_max 0.0 -group_path_count 50 -endpoint_path_count 1 -sort_by_slack]
+        set end ""
+        foreach candidate $ends {
+            set key [get_full_name [[$candidate vertex] pin]]
+            if {![dict exists $tried $key]} { set end $candidate; break }
+        }
+        if {$end eq ""} break
+        dict set tried $key 1
+        set slack [sta::time_sta_ui [$end slack]]
+        set insts {}
+        foreach inst [path_insts $end] {
+            set worst 1e9
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal]} continue
+                set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+                if {$pin eq ""} continue
+                set worst [expr {min($worst, [get_property $pin slack_max])}]
+            }
+            if {$worst >= 20.0} { lappend insts $inst }
+        }
+        set done [swap_all $insts SL L]
+        if {[llength $done] == 0} {
+            utl::info FLW 994 [format "vt: hold %.1f ps at %s, no SLVT cell with setup room on its path" $slack $key]
+            continue
+        }
+        record $done
+        utl::info FLW 995 [format "vt: hold %.1f ps at %s, %d cells to LVT, now %.1f ps" $slack $key \
+                               [llength $done] [sta::worst_slack -min -corner $fast]]
+        dict unset tried $key
+    }
+
+    # Slew, against the cells' limit of 320 ps at the slow corner, on the
+    # driver of each net with a pin over it (R14: scan_out_buffer_3/A).
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "SIGNAL"} continue
+        set driver ""
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
+            set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            if {$pin eq ""} continue
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+        if {$worst <= $::vt_slew_limit || $driver eq ""} continue
+        set done [swap_all [list $driver] L SL]
+        record $done
+        utl::info FLW 995 [format "vt: slew %.1f ps on %s, %d drivers to SLVT" $worst [$net getName] [llength $done]]
+    }
+
+    set swaps [open $::env(RESULTS_DIR)/5_4_eco_vt.swaps w]
+    dict for {name master} $chosen { puts $swaps [list $name $master] }
+    close $swaps
+    utl::info FLW 996 [format "vt: %d swaps chosen; setup %.1f ps at the slow corner, hold %.1f ps at the fast" \
+                           [dict size $chosen] [sta::worst_slack -max -corner $slow] \
+                           [sta::worst_slack -min -corner $fast]]
 }
 
 ################################################################################

@@ -84,6 +84,43 @@ Cells / area                           47,206 / 7,047  47,182 / 7,045 um2
 Worst register clock slew, SS          81.4 ps         69.1 ps
 =====================================  ==============  ==============
 
-Not run: global and detailed route, the ECO, the finishing steps, sign-off
-and the own checks on a finished database of this flow.  The session ran
-out of time for them; the next routed run takes this flow through.
+Routed and signed off
+=====================
+
+In the next session, on a new machine, a clean clone of commit 8d9c119
+beside the working checkout ran ``make signoff NUM_CORES=8
+SIGNOFF_FLAGS=--record`` from an empty build folder.  Synthesis, placement
+and the tree step gave this record's figures again (scan reorder 1,019 /
+6,096; after repair setup -21.0 ps, TNS -55.9 ps, hold +17.5 / +10.0 ps;
+47,182 cells).  Global route: 535,974 um, no overflow.  Detailed route:
+0 violations after its last iteration (33 min at eight threads).  The ECO
+balance round on the extracted wires::
+
+    [INFO FLW-0990] ECO balance start slow: setup WNS -17.4 ps TNS -96.5 ps, hold WNS 23.8 ps
+    [INFO FLW-0990] ECO balance start fast: setup WNS 226.6 ps TNS 0.0 ps, hold WNS -0.4 ps
+    [INFO FLW-0984] ECO balance start: 1 slew and 0 capacitance violations
+    [INFO FLW-0978] 0 clock pins moved toward the root
+
+Sign-off (``signoff run ... --record`` in that clone; the figures are not
+the release's and ``runs/signoff.csv`` of that clone was not kept)::
+
+    FAIL  electrical   11 of 13 items passed
+          fail slew/func/SS: 1 pins over; worst scan_out_buffer_3/A 0.3243 ns (at most 0.32)
+    FAIL  slack        33 of 36 items passed
+          fail hold/func/FF: -0.000424 ns, u_sequencer.out_desc[22] to u_pot_out.tile_desc[0][22]; 1 of 18039 endpoints
+          fail setup/func/SS: -0.017433 ns, u_kernel.slot_word_q[0] to u_engine.g_kernel[1].u_multiply.e9_im[44];
+               16 of 26325 endpoints miss, by 0.09652 ns in all
+    OPEN  clocks       14 of 16 items passed
+          fail slew/func/TT: 66.092 ps (at most 60), u_sequencer.engine_idle$_SDFF_PN1_/CLK; 1 of 8273 pins over
+    SIGNOFF FAIL montuno_gce (not signed off): 25 passed; failed: slack, electrical; open: clocks
+
+The far pin of R13 is gone (``u_ahb.kexp_top[6]`` no longer over), and
+the clock slew fell from 81.4 to 66.1 ps; the pin that is left is the one
+whose move the settle took back at the tree step.  Setup is -17.4 ps
+(R13: -19.1 ps) but on 16 endpoints (R13: 4).  Two new small misses came
+with this route: a hold of -0.4 ps at FF on one path and an input slew of
+324.3 ps against 320 ps at one scan output buffer.  Other figures: port
+skew 38.9 ps, IR drop 2.67%, 101.7 mW, 47,499 cells placed, 54.1%.  The
+own checks of ``make signoff`` ran in the same command; the scan shift of
+the routed netlist passed on all nine chains.  These misses are the
+starting point of R15.
