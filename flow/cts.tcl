@@ -186,12 +186,14 @@ detailed_placement
 
 # The repair resizes registers, which moves their leaves' arrivals, so the
 # port-path registers are balanced again, the late launches of the paths
-# left near zero slack move up their trees, and the hold paths that the
-# moves shortened are repaired.
+# left near zero slack move up their trees, the early captures of the paths
+# still there move down theirs, and the hold paths that the moves shortened
+# are repaired.
 estimate_parasitics -placement
 backend_report "CTS after repair, before the second balance"
 ::balance::run
 ::balance::launch
+::balance::capture
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose

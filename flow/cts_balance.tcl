@@ -38,6 +38,14 @@ namespace eval ::balance {
     variable slew_bound 60.0
     # Setup paths within this slack (ps) have their late launch moved.
     variable launch_margin 15.0
+    # Setup paths within this slack (ps) after the launch pass have their
+    # early capture moved, the worst first and at most this many registers:
+    # each own buffer is timed on three estimates of the whole block.
+    variable capture_margin 5.0
+    # A pin's own buffer against a long clock stub may make it this much
+    # (ps) later or earlier.
+    variable stub_tolerance 30.0
+    variable capture_limit 24
     # The wire model: "placement" estimates the wires after each pass; with
     # "extracted" the parasitics already read are kept (the ECO stage).
     variable parasitics
@@ -91,6 +99,13 @@ proc ::balance::port_registers {} {
         }
     }
     return $found
+}
+
+# The timer's name of an odb instance (odb escapes the brackets of bus
+# bits), as port_registers gives it.  Without it the launch and capture
+# passes took u_pot_out.pot_data[35] for no port register.
+proc ::balance::sta_name {inst} {
+    return [string map [list "\\\[" "\[" "\\\]" "\]"] [$inst getName]]
 }
 
 # The odb driver instance of a net, or NULL.
@@ -220,7 +235,9 @@ proc ::balance::move {iterm clock_name late aim nets} {
     set reach [expr {$::balance::reach_um * $dbu}]
     lassign [[$iterm getInst] getLocation] px py
     set best ""
-    set best_error [expr {$late - $aim - 5.0}]
+    # The aim may lie after the group (a capture moved later), so the
+    # distance to it counts without its sign.
+    set best_error [expr {abs($late - $aim) - 5.0}]
     foreach entry $nets {
         lassign $entry candidate points
         if {$candidate eq $net || [dict exists $refused "$iterm $candidate"]} continue
@@ -392,9 +409,36 @@ proc ::balance::stubs {} {
                                    $arrival $here $mean]
         }
         incr moved -[settle]
+        # A pin still over the bound (R14: u_sequencer.engine_idle, taken
+        # back for 74.9 ps on clknet_3_3__leaf_core_clk_regs) gets a buffer
+        # of its own on its own net, at the leaf, midway or at the pin,
+        # that brings its slew within the bound and its arrival within the
+        # stub tolerance of its own; port registers are left to the balance.
+        set on_ports [port_registers]
+        foreach pin $far {
+            if {[get_property $pin slew_max] <= $slew_bound} continue
+            set iterm [sta::sta_to_db_pin $pin]
+            set inst [$iterm getInst]
+            set leaf [driver [$iterm getNet]]
+            if {[dict exists $on_ports [sta_name $inst]] || $leaf eq "NULL" ||
+                ![string match BUF* [[$leaf getMaster] getName]]} continue
+            set key [$inst getName]/[[$iterm getMTerm] getName]
+            set slew [get_property $pin slew_max]
+            set result [own_buffer $iterm $clock_name 0.0 0.0 0 0 $::balance::stub_tolerance]
+            if {$result eq ""} {
+                utl::warn FLW 957 [format "%s: %.1f ps of clock slew, no own buffer within the slew bound and %.0f ps" \
+                                       $key $slew $::balance::stub_tolerance]
+                continue
+            }
+            incr moved
+            lassign $result buffer net gain
+            sta::worst_slack -max
+            utl::info FLW 958 [format "%s: %.1f ps of clock slew, now %.1f ps on %s from %s (%.1f ps later)" \
+                                   $key $slew [get_property $pin slew_max] $buffer $net [expr {-$gain}]]
+        }
     }
     prune
-    utl::info FLW 946 "$moved clock pins over the slew bound moved to a nearer tree net"
+    utl::info FLW 946 "$moved clock pins over the slew bound moved to a nearer tree net or own buffer"
     return $moved
 }
 
@@ -509,7 +553,7 @@ proc ::balance::run {} {
 # driver, midway or at the pin; each is tried on estimated wires.  Returns
 # {buffer source gain}, or "" where no source brings the group 5 ps nearer
 # the aim within the slew bound.
-proc ::balance::own_buffer {iterm clock_name late aim} {
+proc ::balance::own_buffer {iterm clock_name late aim {first 1} {last 4} {tolerance ""}} {
     variable slew_bound
     set block [ord::get_db_block]
     set net [$iterm getNet]
@@ -527,9 +571,12 @@ proc ::balance::own_buffer {iterm clock_name late aim} {
     $buffer setPlacementStatus PLACED
 
     set best ""
-    set best_error [expr {$late - $aim - 5.0}]
+    # With a tolerance any place that ends within it of the aim will do
+    # (a buffer that only shortens a pin's clock stub).
+    set best_error [expr {$tolerance ne "" ? $tolerance : abs($late - $aim) - 5.0}]
     lassign [[$iterm getInst] getLocation] pin_x pin_y
-    foreach source [lrange [ancestors $net] 1 4] {
+    # From the pin's own net (first 0) the buffer's delay makes it later.
+    foreach source [lrange [ancestors $net] $first $last] {
         set source_driver [driver $source]
         if {$source_driver eq "NULL"} continue
         set before [net_slew $source]
@@ -649,7 +696,7 @@ proc ::balance::launch {} {
             set members [registers_below $iterm]
             set room 1e9
             foreach inst $members {
-                if {[dict exists $on_ports [$inst getName]]} { set room -1e9; break }
+                if {[dict exists $on_ports [sta_name $inst]]} { set room -1e9; break }
                 foreach name {D SI} {
                     set data [$inst findITerm $name]
                     if {$data eq "NULL" || [set pin [sta_pin $data]] eq ""} continue
@@ -679,6 +726,115 @@ proc ::balance::launch {} {
         }
     }
     utl::info FLW 967 "$moved launch clock pins moved toward the root"
+    prune
+    estimate
+}
+
+# Setup paths captured early: where the launch could not move (R13 and R14:
+# u_kernel.slot_word_q[0], taken back for slew, and no own buffer within
+# the slew bound), the capture register of each path still short of the
+# capture margin moves down its tree by what the path needs, worst first.
+# The engine's multiply registers that capture the kernel words are clocked
+# before the mean, below the engine's clock gate, and the final add that
+# they launch ends far from the margin.  A register that is not gated may
+# take a later tree net near it; every register may take a buffer of its
+# own on its own clock net, which stays below its gate.  The register moves
+# alone (its gate would take the whole engine), by at most half of what the
+# paths out of it allow and at most the hold slack of its data input less
+# the margin, so that the hold repair that follows puts no buffer on the
+# path that the move is for.  Its scan input's hold is left to that repair:
+# a buffer there is on the shift path only.  Port registers stay.
+proc ::balance::capture {} {
+    variable corner
+    variable launch_margin
+    variable capture_margin
+    variable capture_limit
+    variable refused {}
+    variable pending {}
+    set corner [lindex [sta::scenes] 0]
+    set_propagated_clock [all_clocks]
+    estimate
+
+    set on_ports [port_registers]
+    set moved 0
+    set tried 0
+    foreach clock [all_clocks] {
+        set clock_name [get_name $clock]
+        lassign [snapshot $clock_name $on_ports] mean count groups nets
+        if {$count == 0} continue
+        set captures {}
+        foreach end [find_timing_paths -path_delay max -slack_max $capture_margin -group_path_count 1000 \
+                         -endpoint_path_count 1 -unique_paths_to_endpoint] {
+            set endpoint [[$end vertex] pin]
+            # Output ports have no instance, and macros no CLK pin.
+            if {[catch {sta::sta_to_db_pin $endpoint} data] || $data eq "NULL" || $data eq ""} continue
+            set clock_pin [[$data getInst] findITerm CLK]
+            if {$clock_pin eq "NULL"} continue
+            lappend captures [list $clock_pin [sta::time_sta_ui [$end slack]] [get_full_name $endpoint]]
+        }
+        set seen {}
+        foreach entry [lsort -real -index 1 $captures] {
+            lassign $entry iterm slack endpoint
+            if {[dict exists $seen $iterm]} continue
+            dict set seen $iterm 1
+            set inst [$iterm getInst]
+            if {[dict exists $on_ports [sta_name $inst]] || [string match ICG* [[$inst getMaster] getName]]} continue
+            # The arrivals that latency reads are gone after an estimate
+            # until the timer updates them.
+            sta::worst_slack -max
+            set pin [sta_pin $iterm]
+            if {$pin eq ""} continue
+            set here [latency $pin $clock_name]
+            if {$here eq ""} continue
+            if {[incr tried] > $capture_limit} break
+
+            set out_room 1e9
+            set hold_room 1e9
+            foreach member_term [$inst getITerms] {
+                if {[$member_term getSigType] in {POWER GROUND}} continue
+                set member_pin [sta_pin $member_term]
+                if {$member_pin eq ""} continue
+                if {[$member_term isOutputSignal]} {
+                    set out_room [expr {min($out_room, [get_property $member_pin slack_max])}]
+                } elseif {[[$member_term getMTerm] getName] eq "D"} {
+                    set hold_room [expr {min($hold_room, [get_property $member_pin slack_min])}]
+                }
+            }
+            set wanted [expr {min($launch_margin - $slack, ($out_room - $launch_margin) / 2.0, $hold_room - $launch_margin)}]
+            set key [$inst getName]/CLK
+            if {$wanted < 5.0} {
+                utl::info FLW 948 [format "%s: capture of %s (%.1f ps) stays: %.1f ps out, %.1f ps hold" \
+                                       $key $endpoint $slack $out_room $hold_room]
+                continue
+            }
+            set gate [driver [lindex [ancestors [$iterm getNet]] end]]
+            if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
+                set result [move $iterm $clock_name 0.0 $wanted $nets]
+                if {$result ne "" && [settle] == 0} {
+                    incr moved
+                    lassign $result net gain
+                    utl::info FLW 949 [format "%s: capture of %s (%.1f ps) %.1f ps from the %s mean, now on %s (%.1f ps later)" \
+                                           $key $endpoint $slack [expr {$here - $mean}] $clock_name $net [expr {-$gain}]]
+                    continue
+                }
+            }
+            set result ""
+            set leaf [driver [$iterm getNet]]
+            if {$leaf ne "NULL" && [string match BUF* [[$leaf getMaster] getName]]} {
+                set result [own_buffer $iterm $clock_name 0.0 $wanted 0 0]
+            }
+            if {$result eq ""} {
+                utl::info FLW 948 [format "%s: capture of %s (%.1f ps) stays: no tree net or own buffer %.1f ps later within the slew bound" \
+                                       $key $endpoint $slack $wanted]
+                continue
+            }
+            incr moved
+            lassign $result buffer net gain
+            utl::info FLW 949 [format "%s: capture of %s (%.1f ps) %.1f ps from the %s mean, now on %s from %s (%.1f ps later)" \
+                                   $key $endpoint $slack [expr {$here - $mean}] $clock_name $buffer $net [expr {-$gain}]]
+        }
+    }
+    utl::info FLW 956 "$moved capture clock pins moved down their trees"
     prune
     estimate
 }
