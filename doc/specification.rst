@@ -565,7 +565,26 @@ within 15 ps of zero slack is launched from a register clocked after the
 mean, the launching register or its gate moves up its tree after the
 repair, at most to the mean and only as far as the setup slack of the paths
 into the moved registers allows. The paths from the kernel words into the
-engine's multiply are the ones that need it.
+engine's multiply are the ones that need it. Where the launch cannot move
+within the slew bound (``u_kernel.slot_word_q[0]``, runs R13 and R14), the
+capturing register of each path still within 5 ps of zero slack, worst
+first and at most 24 of them, moves later instead: an ungated register to
+a later tree net nearby, and any register to a BUFx12 of its own on its own
+clock net, which stays below its gate. A capture moves by at most half the
+setup slack of the paths that it launches and the hold slack of its data
+input less 15 ps; port registers never move this way. In run R15 this
+gives 12 of the engine's multiply registers 24 to 25 ps of extra insertion
+each (setup at SS at the end of the tree step, on estimates: -10.3 ps,
+where R14 had -21.0 ps).
+
+Before each balance, a register clock pin whose clock slew at SS exceeds
+60 ps on estimated wires moves to the nearest tree net ahead of every gate
+whose arrival lies between the pin's own and the mean; a pin that no such
+net can take, or whose move is taken back for slew, gets a BUFx12 of its
+own on its own net, at the leaf, midway or at the pin, that brings its slew
+within the bound and its insertion within 30 ps of its own
+(``u_sequencer.engine_idle`` in run R15: 69.1 ps to 22.7 ps, 24.9 ps
+later).
 
 The built core_clk tree of run R13 reaches its 7,964 registers through 11
 to 19 cells: BUFx12 tree and delay buffers and, for 7,379 of them, one of
@@ -635,6 +654,19 @@ RTL freeze is declared at commit ec51a2f, the tile input's registered
 port stage, which is the last RTL change. The runs after it (R08 onward)
 call for no change of the RTL: their misses lie in the clock tree, the
 scan-enable tree and the last repair, which the flow and the ECO stage
-address. From the freeze on, an RTL change needs a reason from a report, a
+address. The ECO stage's repair rounds, which resize and buffer, are off,
+since every change of a net on the routed block met a broken global route
+(RSZ-0074) or a crash of the global router (run R13). Its last misses are
+instead fixed by threshold-voltage swaps on the extracted block: an LVT
+cell and its SLVT twin differ in the LEF only by the threshold layer of
+their obstruction, so a swap changes no wire. LVT cells on setup paths
+that miss at SS go to SLVT (taken back where they make hold at FF worse
+and negative); where a path has no LVT cell left, the tree buffers of its
+launch below the branch that it shares with its capture go to SLVT one at
+a time from the leaf up, each kept only where it raises the path's slack,
+lowers no other slack below the worst and leaves a negative hold at FF no
+worse. SLVT cells on hold paths that miss at FF go back to LVT
+where 20 ps of setup remains through them, and an LVT driver of a net over
+the 320 ps slew limit goes to SLVT. From the freeze on, an RTL change needs a reason from a report, a
 review or a failing test, written in its commit, and the outline of section
 11 stays as it is.

@@ -357,6 +357,58 @@ if {$step eq "vt"} {
         }
     }
 
+    # Tree buffers above a register's clock pin, up to its gate or root.
+    proc tree_buffers {inst} {
+        set found {}
+        set iterm [$inst findITerm CLK]
+        if {$iterm eq "NULL"} { return {} }
+        set net [$iterm getNet]
+        while {$net ne "NULL"} {
+            set driver ""
+            foreach load [$net getITerms] {
+                if {[$load isOutputSignal]} { set driver [$load getInst] }
+            }
+            if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+            lappend found $driver
+            set net [[$driver findITerm A] getNet]
+        }
+        return $found
+    }
+    proc launch_buffers {end key} {
+        set slow [lindex [sta::scenes] 0]
+        set fast [lindex [sta::scenes] end]
+        set launch ""
+        foreach pin [[$end path] pins] {
+            if {[get_property $pin is_register_clock]} { set launch [[sta::sta_to_db_pin $pin] getInst]; break }
+        }
+        set capture [[sta::sta_to_db_pin [[$end vertex] pin]] getInst]
+        if {$launch eq ""} { return 0 }
+        set shared [tree_buffers $capture]
+        set endpoint [sta::find_pin $key]
+        set kept 0
+        foreach buffer [tree_buffers $launch] {
+            if {$buffer in $shared} break
+            set master [twin $buffer L SL]
+            if {$master eq "NULL"} continue
+            set old [$buffer getMaster]
+            set slack_before [get_property $endpoint slack_max]
+            set worst_before [sta::worst_slack -max -corner $slow]
+            set hold_before [sta::worst_slack -min -corner $fast]
+            $buffer swapMaster $master
+            set slack_now [get_property $endpoint slack_max]
+            set worst_now [sta::worst_slack -max -corner $slow]
+            set hold_now [sta::worst_slack -min -corner $fast]
+            if {$slack_now > $slack_before + 0.5 && $worst_now >= $worst_before - 0.05 &&
+                ($hold_now >= 0 || $hold_now >= $hold_before)} {
+                record [list [list $buffer $old]]
+                incr kept
+            } else {
+                $buffer swapMaster $old
+            }
+        }
+        return $kept
+    }
+
     # Setup at the slow corner.
     set hold_before [sta::worst_slack -min -corner $fast]
     set tried {}
@@ -372,7 +424,20 @@ if {$step eq "vt"} {
         set slack [sta::time_sta_ui [$end slack]]
         set done [swap_all [path_insts $end] L SL]
         if {[llength $done] == 0} {
-            utl::info FLW 994 [format "vt: setup %.1f ps at %s, no LVT cell on its path" $slack $key]
+            # The data path is SLVT from end to end (R14: the kernel words
+            # into the multiply, launched 137 ps after their capture at the
+            # tree step).  The launch's own tree buffers, below the branch
+            # that it shares with the capture, go to SLVT one at a time,
+            # from the leaf up, each kept only where it raises the path's
+            # slack, lowers no worse slack at the slow corner and leaves
+            # hold at the fast corner no worse where it is negative.
+            set kept [launch_buffers $end $key]
+            if {$kept > 0} {
+                utl::info FLW 995 [format "vt: setup %.1f ps at %s, %d launch tree buffers to SLVT, now %.1f ps" \
+                                       $slack $key $kept [get_property [sta::find_pin $key] slack_max]]
+                continue
+            }
+            utl::info FLW 994 [format "vt: setup %.1f ps at %s, no LVT cell on its path or launch branch" $slack $key]
             continue
         }
         set hold_now [sta::worst_slack -min -corner $fast]

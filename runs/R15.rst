@@ -1,0 +1,79 @@
+.. ============================================================================
+.. R15.rst : late captures, own stub buffers and threshold swaps in the ECO
+.. ============================================================================
+
+====================================================
+R15 : late captures, stub buffers and the vt ECO
+====================================================
+
+Built at eight threads in a build folder of its own from the frozen RTL.
+Synthesis, the floorplan and placement are those of the routed R14 run
+(current by content, rebuilt on this machine from an empty build folder);
+the tree step and every later stage ran with the flow of this run's commit.
+The misses that R14's routed run left at sign-off were its starting point
+(``runs/R14.rst``): setup -17.4 ps at SS on 16 endpoints, hold -0.4 ps at
+FF on one path, a clock slew of 66.1 ps at TT on ``u_sequencer.engine_idle``
+and an input slew of 324.3 ps at ``scan_out_buffer_3``.
+
+Threshold-voltage swaps on the routed block (trial on R14's database)
+=====================================================================
+
+The ECO stage's repair rounds, which resize and buffer, are off on this
+block (R13: RSZ-0074 or a crash in the global router at the first change of
+a net).  An LVT cell and its SLVT twin differ in the kit's LEF only by the
+threshold layer of their obstruction (pins and M1 obstructions are the
+same for all 212 pairs, compared here on the installed LEFs), so a swap
+changes no wire and needs no route.  The new ``vt`` step of
+``flow/eco.tcl`` chooses swaps on the extracted block, and the ``vt_apply``
+step puts them into round 0's database in a session of its own, before the
+database is written (a database written after an extraction loses the
+router's patches).  Tried on a copy of R14's routed build::
+
+    [INFO FLW-0995] vt: setup -17.4 ps at u_engine.g_kernel[1].u_multiply.e9_im[44]$_DFF_P_/D, 1 cells to SLVT, now -17.0 ps
+    [INFO FLW-0995] vt: setup -17.0 ps at u_engine.g_kernel[0].u_multiply.e9_re[44]$_DFF_P_/D, 3 cells to SLVT, now -13.1 ps
+    [INFO FLW-0994] vt: setup -13.1 ps at u_engine.g_kernel[1].u_multiply.e9_im[44]$_DFF_P_/D, no LVT cell on its path
+    ...
+    [INFO FLW-0994] vt: hold -0.4 ps at u_pot_out.tile_desc[0][22]$_SDFFCE_PN0P_/D, no SLVT cell with setup room on its path
+    [INFO FLW-0995] vt: slew 324.3 ps on _06521_, 1 drivers to SLVT
+    [INFO FLW-0996] vt: 66 swaps chosen; setup -13.1 ps at the slow corner, hold -0.4 ps at the fast
+    [INFO FLW-0993] 66 threshold-voltage swaps applied
+    [INFO FLW-0990] ECO vt_apply start slow: setup WNS -13.1 ps TNS -30.9 ps, hold WNS 20.9 ps
+    [INFO FLW-0990] ECO vt_apply start fast: setup WNS 226.6 ps TNS 0.0 ps, hold WNS -0.4 ps
+    [INFO FLW-0984] ECO vt_apply start: 0 slew and 0 capacitance violations
+
+The worst path, from ``u_kernel.slot_word_q[0]``, is SLVT from end to end
+already: the swaps cannot close it, since its cause is the 137 ps between
+its launch and capture clocks, not its cells.  The slew miss goes.  The
+hold path has no SLVT cell to slow down.  The session that applied the
+swaps read the same figures as the session that chose them.
+
+Late captures at the tree step
+==============================
+
+Cause (R12 to R14): the kernel words launch from a branch after the
+core_clk mean into the engine's multiply, whose registers sit 13 to 19 ps
+before the mean below the engine's clock gate ``u_engine_gate``.  The launch
+could not move within the slew bound (R13, R14).  Fix: after the launch
+pass, the capturing register of each path still within 5 ps of zero slack
+moves later, by what the path needs, within half the setup slack of the
+paths it launches and within the hold slack of its data input less 15 ps.
+A gated register stays below its gate: it takes a BUFx12 of its own on its
+own clock net.  The first trial moved the engine's whole gate and found
+-3.5 ps of room on the paths that the gate's registers launch; the pass now
+moves single registers.  A first full trial (tree step only) also moved
+three ``u_pot_out.pot_data`` registers, which are port registers: the
+odb names escape the brackets of bus bits, and the pass looked them up
+among the timer's names.  Fixed with ``::balance::sta_name``, which the
+launch pass uses as well.
+
+Far clock pins
+==============
+
+``u_sequencer.engine_idle`` (69.1 ps at SS on estimates, 66.1 ps at TT in
+R14's sign-off) could not move to a nearby net: the settle took the move
+back for 74.9 ps on ``clknet_3_3__leaf_core_clk_regs``.  A pin left over the
+bound now gets a BUFx12 of its own on its own net, placed at the leaf,
+midway or at the pin, with its insertion within 30 ps of its own::
+
+    [INFO FLW-0958] u_sequencer.engine_idle$_SDFF_PN1_/CLK: 69.1 ps of clock slew, now 22.7 ps
+                    on clkbuf_balance_0 from clknet_3_6__leaf_core_clk_regs (24.9 ps later)
