@@ -409,6 +409,44 @@ if {$step eq "vt"} {
         return $kept
     }
 
+    # The capture's own tree buffers, below the branch that it shares with
+    # the launch, to SLVT one at a time from the leaf up, each kept only
+    # where it raises the hold path's slack at the fast corner, lowers no
+    # other hold slack there below the worst, and leaves setup at the slow
+    # corner positive or no worse.
+    proc capture_buffers {launch capture key} {
+        set slow [lindex [sta::scenes] 0]
+        set fast [lindex [sta::scenes] end]
+        if {$launch eq ""} { return 0 }
+        set shared [tree_buffers $launch]
+        set endpoint [sta::find_pin $key]
+        set kept 0
+        foreach buffer [tree_buffers $capture] {
+            if {$buffer in $shared} break
+            set master [twin $buffer L SL]
+            if {$master eq "NULL"} continue
+            set old [$buffer getMaster]
+            set slack_before [get_property $endpoint slack_min]
+            set setup_before [sta::worst_slack -max -corner $slow]
+            set hold_before [sta::worst_slack -min -corner $fast]
+            $buffer swapMaster $master
+            set slack_now [get_property $endpoint slack_min]
+            set setup_now [sta::worst_slack -max -corner $slow]
+            set hold_now [sta::worst_slack -min -corner $fast]
+            if {$slack_now > $slack_before + 0.2 && $hold_now >= min($hold_before, $slack_now) - 0.05 &&
+                ($setup_now >= 0 || $setup_now >= $setup_before - 0.05)} {
+                record [list [list $buffer $old]]
+                incr kept
+                # Enough once the path holds with 2 ps to spare: each swap
+                # also moves the capture branch against its clock's mean.
+                if {$slack_now >= 2.0} break
+            } else {
+                $buffer swapMaster $old
+            }
+        }
+        return $kept
+    }
+
     # Setup at the slow corner.
     set hold_before [sta::worst_slack -min -corner $fast]
     set tried {}
@@ -466,8 +504,16 @@ if {$step eq "vt"} {
         if {$end eq ""} break
         dict set tried $key 1
         set slack [sta::time_sta_ui [$end slack]]
+        # The path's ends are read before any timing query, which frees the
+        # path (signal 6 in the timer otherwise).
+        set on_path [path_insts $end]
+        set launch ""
+        foreach pin [[$end path] pins] {
+            if {[get_property $pin is_register_clock]} { set launch [[sta::sta_to_db_pin $pin] getInst]; break }
+        }
+        set capture [[sta::sta_to_db_pin [[$end vertex] pin]] getInst]
         set insts {}
-        foreach inst [path_insts $end] {
+        foreach inst $on_path {
             set worst 1e9
             foreach iterm [$inst getITerms] {
                 if {![$iterm isOutputSignal]} continue
@@ -479,7 +525,16 @@ if {$step eq "vt"} {
         }
         set done [swap_all $insts SL L]
         if {[llength $done] == 0} {
-            utl::info FLW 994 [format "vt: hold %.1f ps at %s, no SLVT cell with setup room on its path" $slack $key]
+            # No SLVT cell to slow down (R14: u_sequencer.out_desc[22] to
+            # u_pot_out.tile_desc[0][22], -0.4 ps at FF): the capture's own
+            # tree buffers go to SLVT instead, which clocks it earlier.
+            set kept [capture_buffers $launch $capture $key]
+            if {$kept > 0} {
+                utl::info FLW 995 [format "vt: hold %.1f ps at %s, %d capture tree buffers to SLVT, now %.1f ps" \
+                                       $slack $key $kept [get_property [sta::find_pin $key] slack_min]]
+                continue
+            }
+            utl::info FLW 994 [format "vt: hold %.1f ps at %s, no SLVT cell with setup room on its path and no capture tree buffer" $slack $key]
             continue
         }
         record $done

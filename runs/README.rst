@@ -12,7 +12,7 @@ Montuno-GCE runs
 Each run is listed with the furthest stage it reached. Timing is at the slow
 corner (SS, 0.63 V, 100 C) with 5% OCV and 27 ps of setup uncertainty, ideal
 clocks before the clock tree; hold is at the fast corner. Overflow is from
-the global-route estimate. R08's, R11's and R13's figures are sign-off's, on the extracted
+the global-route estimate. R08's, R11's, R13's and R14's figures are sign-off's, on the extracted
 layout; R12's are the ECO stage's first extraction; R09's are the ECO stage's own extraction, read back for each
 corner, and R10's are from before the tree step's repair, where it was
 stopped. DRC counts the errors that sign-off judges. Cells count standard cells without
@@ -34,7 +34,7 @@ R10    f3cd416      clock tree       -355.5 ps    -988 ns     -214.5 ps   n/a   
 R11    7cfab2f      sign-off         -4.2 ps      -5.9 ps     -12.1 ps    0         0      52,266 cells routed
 R12    451a954      ECO (failed)     -11.6 ps     -49.0 ps    -0.7 ps     0         n/a    47,059 cells at CTS
 R13    36a5f3f      sign-off         -19.1 ps     -52.7 ps    +0.06 ps    0         0      47,502 cells placed
-R14    see record   clock tree       -21.0 ps     -55.9 ps    +10.0 ps    n/a       n/a    47,182 cells at CTS
+R14    8d9c119      sign-off         -17.4 ps     -96.5 ps    -0.4 ps     0         0      47,499 cells placed
 =====  ===========  ===============  ===========  ==========  ==========  ========  =====  =================
 
 2. Records
@@ -53,7 +53,8 @@ R14    see record   clock tree       -21.0 ps     -55.9 ps    +10.0 ps    n/a   
 * ``R11.rst`` : scan-enable split, SRAM clock buffers, balance and ECO, to sign-off
 * ``R12.rst`` : scan chains ordered by clock leaf, slew-bounded balance, ECO rounds
 * ``R13.rst`` : own tree buffers for late port groups, the ECO's repair rounds, sign-off
-* ``R14.rst`` : far clock pins moved to a nearer leaf, own buffers for late launches, tree step only
+* ``R14.rst`` : far clock pins moved to a nearer leaf, own buffers for late launches, routed and signed off
+* ``R15.rst`` : late captures, own stub buffers, threshold-voltage swaps in the ECO
 * ``VIEWS.rst`` : hand-off views of R11 and their read-back
 
 3. Recorded figures
