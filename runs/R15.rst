@@ -77,3 +77,76 @@ midway or at the pin, with its insertion within 30 ps of its own::
 
     [INFO FLW-0958] u_sequencer.engine_idle$_SDFF_PN1_/CLK: 69.1 ps of clock slew, now 22.7 ps
                     on clkbuf_balance_0 from clknet_3_6__leaf_core_clk_regs (24.9 ps later)
+
+Tree step
+=========
+
+The scan reorder gave R14's figures (1,019 leaf changes, 6,096 as
+stitched).  Before the first balance the far-pin pass moved
+``u_ahb.kexp_top[6]`` as in R14 and gave ``u_sequencer.engine_idle`` its own
+buffer (above).  After the repair and the second balance, the launch pass
+moved nothing (``u_kernel.slot_word_q[0]`` taken back for slew, no own
+buffer within the bound, as in R14), and the capture pass gave 12 of the
+engine's multiply registers a buffer of their own, each 23.9 to 25.4 ps
+later, the first of them::
+
+    [INFO FLW-0949] u_engine.g_kernel\[0\].u_multiply.e9_re\[44\]$_DFF_P_/CLK: capture of
+                    u_engine.g_kernel[0].u_multiply.e9_re[44]$_DFF_P_/D (-21.0 ps) -14.2 ps from the core_clk mean,
+                    now on clkbuf_balance_3 from clknet_leaf_160_engine_clk_regs (25.4 ps later)
+    [INFO FLW-0948] u_tile_in.stage_charge\[31\]$_SDFF_PN0_/CLK: capture of u_tile_in.stage_charge[31]$_SDFF_PN0_/D
+                    (-3.5 ps) stays: no tree net or own buffer 18.5 ps later within the slew bound
+    [INFO FLW-0956] 12 capture clock pins moved down their trees
+    [INFO FLW-0990] CTS after repair slow: setup WNS -10.3 ps TNS -17.9 ps, hold WNS 17.5 ps
+    [INFO FLW-0990] CTS after repair fast: setup WNS 178.8 ps TNS 0.0 ps, hold WNS 10.0 ps
+    [INFO FLW-0991] CTS after repair: 47219 cells, 7050 um2
+
+``u_engine.g_kernel[0].u_multiply.e9_im[44]`` (-10.3 ps) did not move: it
+is the first flip-flop of scan chain 5 (its scan input hangs on
+``scan_in_buffer_5``, read on the finished database), so it is a port
+register by the flow's rule (scan ports included), and the pass leaves
+port registers alone.  Its own buffer would
+have left it about 10 ps after the mean, well inside the 45.45 ps bound; a
+pass that admits port registers within the bound was not built in this
+run.  A trial of the pass on the same placement, before the fix of the
+port-register names, moved 18 registers (three of them port registers)
+and reached -3.5 ps at this step; its global route then stopped with
+GRT-0232 (congestion) in the repair's incremental route, and it was not
+taken further.
+
+Global and detailed route
+=========================
+
+536,558 um of global route, no overflow.  The repair at global route
+ended at -19.1 ps on three endpoints (``e9_im[44]`` of ``g_kernel[0]``) and
+inserted 184 hold buffers.  Detailed route, violations after each
+iteration (31 min at eight threads)::
+
+    0: 12952   1: 1617   2: 929   3: 47   4: 1   5: 1   6: 0
+
+ECO
+===
+
+The balance round on the extracted wires moved nothing.  The vt step then
+swapped 3 data cells and 7 of the launch's own tree buffers of the kernel
+words to SLVT, and 2 of the capture's own tree buffers of the one hold
+path::
+
+    [INFO FLW-0990] ECO vt start slow: setup WNS -14.0 ps TNS -60.4 ps, hold WNS 19.7 ps
+    [INFO FLW-0990] ECO vt start fast: setup WNS 232.9 ps TNS 0.0 ps, hold WNS -1.3 ps
+    [INFO FLW-0995] vt: setup -14.0 ps at u_engine.g_kernel[0].u_multiply.e9_im[44]$_DFF_P_/D, 3 cells to SLVT, now -10.1 ps
+    [INFO FLW-0995] vt: setup -10.1 ps at u_engine.g_kernel[0].u_multiply.e9_im[44]$_DFF_P_/D, 7 launch tree buffers to SLVT, now 29.4 ps
+    [INFO FLW-0995] vt: hold -1.3 ps at u_pot_out.tile_desc[0][22]$_SDFFCE_PN0P_/D, 2 capture tree buffers to SLVT, now 4.8 ps
+    [INFO FLW-0996] vt: 12 swaps chosen; setup 18.8 ps at the slow corner, hold 0.2 ps at the fast
+    [INFO FLW-0993] 12 threshold-voltage swaps applied
+    [INFO FLW-0990] ECO vt_apply start slow: setup WNS 18.8 ps TNS 0.0 ps, hold WNS 15.9 ps
+    [INFO FLW-0990] ECO vt_apply start fast: setup WNS 232.9 ps TNS 0.0 ps, hold WNS 0.2 ps
+
+The hold part of the step came in two tries.  The first crashed openroad
+(signal 6 in the timer's vertex table): the hold loop read setup slacks
+before it read the path's ends, and that query freed the path.  The path's
+ends are now read first.  The ECO and finishing stages of this build ran
+first with the vt step without its hold part (commit 1476d6e): sign-off of
+that database passed setup (the pending row had nothing left under it),
+the clock slew and the electrical group, and failed hold at FF by
+-1.276 ps on the path above, in both modes; that run was stopped after the
+coverage group to free the machine for the closing run.
