@@ -11,14 +11,16 @@ Montuno-GCE integration notes
 
 Montuno-GCE is one flat hard block for the chip's seven-metal ASAP7 stack. It
 uses M1 to M7 for signals and supplies and has no shape on M8, M9, V7 or V8.
-Unless a figure names another run, it is from run R11. The closing run,
-R13, differs from R11 as follows: the mean clock arrival of core_clk at its
-registers is 481.1 ps at SS, 352.6 ps at TT and 280.9 ps at FF, and that of
-fabric_clk 199.2, 149.3 and 122.6 ps; the port registers lie within 37.6 ps
-of the mean at SS; the IR drop is 2.76% on VDD and 2.63% on VSS; the scan
-chains keep their ports and lengths and are ordered by clock leaf; and every
-port has its buffer, ``scan_in[6]`` and ``scan_in[7]`` included. R13 is not
-signed off (section 9).
+Unless a figure names another run, it is from run R11. The closing run of
+release 1.0, R15, differs from R11 as follows: the mean clock arrival of
+core_clk at its registers is 475.5 ps at SS, 348.7 ps at TT and 278.1 ps at
+FF, and that of fabric_clk 200.3, 149.5 and 122.3 ps; the port registers
+lie within 40.3 ps of the mean at SS; the clock slew at the register clock
+pins is at most 49.1 ps at TT; the IR drop is 2.75% on VDD and 2.64% on VSS
+at 101.8 mW; the scan chains keep their ports and lengths and are ordered
+by clock leaf; every port has its buffer, ``scan_in[6]`` and ``scan_in[7]``
+included; and 12 engine registers and one sequencer register have a clock
+buffer of their own. R15 is signed off (section 9).
 Figures that rest on the SRAM's typical-only model are estimates and are
 marked as such (section 9).
 
@@ -489,23 +491,25 @@ delay. The following figures therefore rest on that model and are estimates:
 
 * the timing of every path that meets an SRAM, at every corner, and the
   SRAM arcs of the timing models
-* the power of 102.2 mW, with each SRAM at 5 mW, and the IR drop of
-  section 3.2
+* the power of 102.2 mW (R11; 101.8 mW in R15), with each SRAM at 5 mW,
+  and the IR drop of section 3.2
 
 The SRAM has no layout in the block's GDS, and the sign-off's DRC and LVS
 take it as its LEF pins.
 
-Sign-off of R11 does not cover the following:
+Sign-off (R11, and R15 alike) does not cover the following:
 
 * DRC. The kit's deck ran on 88 of the die's 440 windows and found no marker
-  in the rules it judges. 50,679 markers lie in 16 rules that stock blocks
-  break too, and these are not judged. The other windows were not run.
+  in the rules it judges (258 rules in R15). 50,529 markers in R15 (50,679
+  in R11) lie in 16 rules that stock blocks break too, and these are not
+  judged. The other windows were not run.
 * LVS. ASAP7 has no LVS deck. The GDS's metal and vias were traced to the
   cells' pins, and no device was extracted.
 
-R11's sign-off verdict is SIGNOFF OPEN. Each open item, with its figure,
-stands in the sign-off's pending list (``signoff/pending``). Those that touch
-the interface are the hold misses at scan inputs of port-path registers, the
-missing input buffers of ``scan_in[6]`` and ``scan_in[7]``, and the reset
-synchronizer's output register, which is late at SS and has a slow clock
-slew at TT.
+Sign-off of R15 (release 1.0) gave SIGNOFF PASS with no open item: setup
+is met with 18.8 ps at SS, hold with 0.23 ps at FF in both modes (a scan
+hop inside the block, not an interface path), and the port registers lie
+within 40.3 ps of each clock's mean against 45.45 ps. The sign-off's
+pending list (``signoff/pending``) is empty. What the sign-off does not
+cover is listed above; the thin hold margin at FF is a figure of the
+block's own paths and needs nothing from the chip.

@@ -150,3 +150,88 @@ that database passed setup (the pending row had nothing left under it),
 the clock slew and the electrical group, and failed hold at FF by
 -1.276 ps on the path above, in both modes; that run was stopped after the
 coverage group to free the machine for the closing run.
+
+Sign-off
+========
+
+In a clean clone of commit 14de279 beside the working checkout, with this
+run's build folder linked in, every stage was current by content
+(``stage.sh: ... is up to date`` from platform to finish).  There ``make
+signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` ran the sign-off command and
+then the own checks, and ``signoff run signoff/montuno_gce.toml --release
+--out build/signoff_release -j 6`` ran beside it on the same build::
+
+    PASS  lock, placement, size, structure, design, grid, crossings, macros, equiv,
+          parasitics, electrical, slack (36 of 36), corners, lvs, constrained,
+          exceptions, clocks (16 of 16), sdc, coverage, bench, routing, gatesim,
+          power, ir, rtl, drc, mutants, goals
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS montuno_gce: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``signoff/pending`` held no row in that commit.  ``runs/signoff.csv`` is
+the file that this run wrote.
+
+Figures (the run's report):
+
+============================  ===========  ===========  ===========
+Figure                        R13          R14          R15
+============================  ===========  ===========  ===========
+Setup, func SS                -19.1 ps     -17.4 ps     +18.8 ps
+Setup, func TT / FF           +167.7 /     +173.0 /     +172.0 /
+                              +216.0 ps    +223.0 ps    +230.9 ps
+Setup, shift SS               +466.3 ps    +463.5 ps    +468.5 ps
+Hold, SS / TT / FF (both)     +16.4 / +12.3 +23.8 / +14.4 +10.4 / +12.7
+                              / +0.06 ps   / -0.4 ps    / +0.23 ps
+Port-register skew, SS        37.6 ps      38.9 ps      40.3 ps
+Register clock slew, TT       81.4 ps      66.1 ps      49.1 ps
+Clock skew, core_clk, SS      131 ps       133.7 ps     135.0 ps
+IR drop, VDD / VSS            2.76 / 2.63% 2.67% (worst) 2.75 / 2.64%
+Power                         101.7 mW     101.7 mW     101.8 mW
+Standard cells placed         47,502       47,499       47,513
+Wire                          n/a          453,149 um   453,308 um
+============================  ===========  ===========  ===========
+
+The worst hold at FF is a scan hop inside the engine,
+``u_engine.g_kernel[1].u_multiply.p_im[7]`` to the scan input of
+``u_pot_out.g_line[1].g_pos[1].pos_q[11]`` (+0.23 ps); the path that the
+ECO's hold swaps fixed holds with 4.8 ps.  The core_clk mean arrival at
+SS is 475.5 ps (R13: 481.1 ps), fabric_clk 200.3 ps.
+
+The ``--release`` run on the same build, started beside it::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS montuno_gce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its ``record`` check compared its figures with the ``runs/signoff.csv``
+that the first run had just written in that clone.
+
+Own checks
+==========
+
+Run by ``make signoff`` after the sign-off command, on the finished
+database of this run::
+
+    xsim_reset: PASS  524 core and 238 fabric cycles after reset, 3 reads, STATUS 0x02 then 0x03
+    check_stack: PASS  no shape above M7 in 6_final.gds, M1=1385918 M2=720953 M3=503710 M4=113704 M5=45064 M6=11977 M7=4346
+    scan_shift: PASS  8273 flops and 1209 buffers and inverters in 9 chains of 6_final.odb
+    clock_tree: PASS  core_clk insertion 438/475/573 ps, skew 135 ps, 278 port-path registers within 40.3 ps
+                      of the mean (limit 45.4), register clock slew 54 ps; fabric_clk insertion 187/200/215 ps (SS)
+    clock_tree: PASS  core_clk ... within 36.8 ps, register clock slew 49 ps (TT)
+    clock_tree: PASS  core_clk ... within 34.7 ps, register clock slew 48 ps (FF)
+    hold_buffers: 3227 in 6_final.odb: scan 1026, functional 1841, functional+scan 152, sram 207,
+                  functional+sram 1; 1354 driven by another, longest string 9 to u_tile_in.tile_abort$_SDFF_PN0_/SI
+    ir_report: PASS  VDD 2.70% (18.9 mV at clkbuf_leaf_1_engine_clk (143.856, 86.130) on M1);
+               VSS 2.61% (18.3 mV at clkbuf_5_27__f_engine_clk_regs (58.590, 108.540) on M1)
+               (estimate at 75.4 mW, standard cells 25.4 mW, SRAMs 5 mW each, workload toggles)
+    vt_share: 55919 cells, LVT 52026, SLVT 3893 (7.0 %), RVT 0, other 0, limit 25 %
+    check_floorplan: all checks passed (52.2 % of the core at the floorplan)
+
+The own IR report reads 2.70% and 2.61% where sign-off's ``ir`` reads
+2.75% and 2.64%; the own report counts the workload's toggles of the
+standard cells (25.4 mW) and 5 mW for each SRAM, 75.4 mW in all, where
+sign-off's power is 101.8 mW, with the SRAMs' power as their Liberty gives
+it.  Both rest on the SRAM's typical-only view.  The own clock-tree check
+reports 54 ps of register clock slew at SS; sign-off's bound of 60 ps is at
+TT, where both read 49 ps.
