@@ -231,7 +231,41 @@ database of this run::
 The own IR report reads 2.70% and 2.61% where sign-off's ``ir`` reads
 2.75% and 2.64%; the own report counts the workload's toggles of the
 standard cells (25.4 mW) and 5 mW for each SRAM, 75.4 mW in all, where
-sign-off's power is 101.8 mW, with the SRAMs' power as their Liberty gives
-it.  Both rest on the SRAM's typical-only view.  The own clock-tree check
+sign-off's power is 101.8 mW, of which 75.8 mW in the ten macros.  Both rest on the SRAM's typical-only view.  The own clock-tree check
 reports 54 ps of register clock slew at SS; sign-off's bound of 60 ps is at
 TT, where both read 49 ps.
+
+Hand-off views
+==============
+
+``make views views-check`` ran inside ``make signoff`` on this run's
+finished database, into ``build/views`` (no view is committed).  The
+read-back of the LEF in OpenROAD::
+
+    PASS  views                  14 files (GDS, LEF, netlist, 2 SDC, 3 corners of Liberty, SPEF and clock arrival)
+    PASS  netlist                27 ports (275 bits), 47523 instances, 0 fill, tap or decap cells
+    PASS  macro                  montuno_gce BLOCK, 212.112 x 194.400 um
+    PASS  pin count              275 signal pins and 2 supply pins in the LEF, 275 ports in the netlist
+    PASS  pin edges              109 south M3, 83 east M4, 83 west M4
+    PASS  supply pins            66 VSS north, 72 VSS south, 66 VDD north, 72 VDD south M7 shapes
+    PASS  keep-out open          no obstruction on any of 11 layers in 192.112 174.400 to 212.112 194.400
+    PASS  obstructions           M1 to M7 covered outside the keep-out
+    check_stack: PASS  no shape above M7 in montuno_gce.gds
+
+The Liberty models at SS, TT and FF loaded in OpenSTA with 12 warnings
+and no error each; the wrapper that instantiates the model met setup and
+hold at each corner (SS: setup 92.2 ps, hold 37.8 ps; TT: 218.6 / 30.6 ps;
+FF: 279.0 / 25.9 ps).  At SS the model's slack of each port is compared
+with the block's flat timing in the views' own session, which uses the
+same extraction.  One port of each interface (model slack, flat slack,
+difference, ps)::
+
+    tile_data[0]   input setup    166.7   133.5   +33.1     input hold   99.6   69.2   +30.4
+    pot_data[0]    output setup   406.4   389.7   +16.7     output hold 161.8  107.7   +54.1
+    ahb_hrdata[0]  output setup   467.6   438.4   +29.2     output hold 606.2  259.1  +347.1
+
+Over all ports the models read setup 5.9 to 39.5 ps better than the flat
+block at SS (input hold 12.0 to 32.7 ps, output hold 38.4 to 385.4 ps),
+within what the integration notes state for R11 (about 40 ps of setup
+margin to keep at SS, output hold from the flat netlist).  The flat slacks
+were not compared here with sign-off's figure for the same port.
