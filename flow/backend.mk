@@ -24,8 +24,6 @@ GRT_INPUTS    = $(FLOW_STAMPS)/cts.sha256 flow/route.tcl
 ROUTE_INPUTS  = $(FLOW_STAMPS)/grt.sha256
 ECO_INPUTS    = $(FLOW_STAMPS)/route.sha256 flow/eco.tcl flow/cts_balance.tcl flow/backend_report.tcl
 FINISH_INPUTS = $(FLOW_STAMPS)/eco.sha256
-VIEWS_INPUTS  = $(FLOW_STAMPS)/finish.sha256 flow/views.tcl flow/regions.tcl scripts/check_stack.py \
-                constraints/func.sdc constraints/shift.sdc
 
 ################################################################################
 # Stages
@@ -98,6 +96,35 @@ finish: eco
 	  $(BACKEND_ORFS) do-finish do-gds
 
 ################################################################################
+# Clock ECO on release 1.0
+################################################################################
+
+# Release 1.0's finished database is the start of a change after freeze:
+# a clock buffer at each kernel-store clock pin, only the touched nets
+# routed (flow/clock_eco.tcl), then the same finishing steps as the
+# release, in a work folder of its own.
+RELEASE_RESULTS   = build/flow/base/results/asap7/montuno_gce/base
+CLOCK_ECO_RUN     = clock_eco
+CLOCK_ECO_WORK    = build/flow/$(CLOCK_ECO_RUN)
+CLOCK_ECO_RESULTS = $(CLOCK_ECO_WORK)/results/asap7/montuno_gce/base
+CLOCK_ECO_INPUTS  = $(FLOW_STAMPS)/finish.sha256 flow/clock_eco.tcl
+
+.PHONY: clock-eco do-clock-eco
+clock-eco: finish
+	@$(STAGE) $(CLOCK_ECO_WORK)/stamps/clock_eco.sha256 "$(CLOCK_ECO_INPUTS)" \
+	  $(MAKE) --no-print-directory -f flow/flow.mk -f flow/backend.mk FLOW_RUN=$(CLOCK_ECO_RUN) do-clock-eco
+
+do-clock-eco:
+	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
+	mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_REPORTS)
+	cp $(RELEASE_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_start.odb
+	cp $(RELEASE_RESULTS)/6_final.sdc $(FLOW_RESULTS)/6_start.sdc
+	$(BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_eco.tcl RUN_LOG_NAME_STEM=5_5_clock_eco
+	test -f $(FLOW_RESULTS)/5_route.odb
+	cp $(FLOW_RESULTS)/6_start.sdc $(FLOW_RESULTS)/5_route.sdc
+	$(BACKEND_ORFS) do-finish do-gds
+
+################################################################################
 # Hand-off views
 ################################################################################
 
@@ -106,8 +133,10 @@ finish: eco
 # finished one, held to the seven-metal stack before it is handed off.
 VIEW_CORNERS  = SS TT FF
 VIEWS_PYTHON ?= python3
+VIEWS_INPUTS  = $(CLOCK_ECO_WORK)/stamps/clock_eco.sha256 flow/views.tcl flow/regions.tcl scripts/check_stack.py \
+                scripts/views_readback.tcl scripts/port_slacks.tcl constraints/func.sdc constraints/shift.sdc
 
-views: finish
+views: clock-eco
 	@$(STAGE) $(FLOW_STAMPS)/views.sha256 "$(VIEWS_INPUTS)" \
 	  $(MAKE) --no-print-directory -f flow/flow.mk -f flow/backend.mk FLOW_RUN=$(FLOW_RUN) do-views
 
@@ -115,25 +144,28 @@ views: finish
 do-views:
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/montuno_gce.gds
+	cp $(CLOCK_ECO_RESULTS)/6_final.gds $(VIEWS_DIR)/montuno_gce.gds
 	$(VIEWS_PYTHON) scripts/check_stack.py $(VIEWS_DIR)/montuno_gce.gds --platform $(PLATFORM_COPY) \
 	  --report $(VIEWS_DIR)/check_stack.txt
 	for corner in $(VIEW_CORNERS); do \
-	  VIEWS_ODB=$(FLOW_RESULTS)/6_final.odb VIEWS_PLATFORM=$(PLATFORM_COPY) VIEWS_DIR=$(VIEWS_DIR) \
+	  VIEWS_ODB=$(CLOCK_ECO_RESULTS)/6_final.odb VIEWS_PLATFORM=$(PLATFORM_COPY) VIEWS_DIR=$(VIEWS_DIR) \
 	    VIEWS_CORNER=$$corner $(OPENROAD) flow/views.tcl > $(VIEWS_DIR)/views_$$corner.log 2>&1 || \
 	    { tail -n 20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
-	  grep -h 'FLW-100[15]' $(VIEWS_DIR)/views_$$corner.log; \
+	  grep -h 'FLW-100[159]' $(VIEWS_DIR)/views_$$corner.log; \
 	done
 
 # Reads the views back as an integrator would: the abstract with the
 # platform's LEF in openroad, each Liberty model in sta with the block in a
 # wrapper, held port by port against the routed database itself (flat) at
-# READBACK_FLAT_CORNERS.  It fails on a missing view, a pin-count mismatch, a
-# pin off its edge or an obstruction in the keep-out.  READBACK_LEF and
-# READBACK_DIR point it at other files, e.g. a LEF with a fault put in.
+# every corner, data inputs ideal and driven.  It fails on a missing view, a
+# pin-count mismatch, a pin off its edge, an obstruction in the keep-out, a
+# missing flat table and a model more than 2 ps optimistic at any port.
+# READBACK_LEF and READBACK_DIR point it at other files, e.g. a LEF with a
+# fault put in.
 READBACK_LEF          ?= $(VIEWS_DIR)/montuno_gce.lef
 READBACK_DIR          ?= $(VIEWS_DIR)/readback
-READBACK_FLAT_CORNERS ?= SS
+READBACK_FLAT_CORNERS ?= $(VIEW_CORNERS)
+READBACK_ODB          ?= $(CLOCK_ECO_RESULTS)/6_final.odb
 READBACK_ENV = READBACK_VIEWS=$(VIEWS_DIR) READBACK_PLATFORM=$(PLATFORM_COPY) READBACK_OUT=$(READBACK_DIR) \
                READBACK_CORNERS="$(VIEW_CORNERS)"
 
@@ -146,7 +178,7 @@ views-check:
 	    $(OPENROAD) scripts/views_readback.tcl 2>&1 | tee $(READBACK_DIR)/lef.log || status=1; \
 	  if [ $$status -eq 0 ]; then \
 	    for corner in $(READBACK_FLAT_CORNERS); do \
-	      $(READBACK_ENV) READBACK_PART=flat READBACK_CORNER=$$corner READBACK_ODB=$(FLOW_RESULTS)/6_final.odb \
+	      $(READBACK_ENV) READBACK_PART=flat READBACK_CORNER=$$corner READBACK_ODB=$(READBACK_ODB) \
 	        $(OPENROAD) scripts/views_readback.tcl > $(READBACK_DIR)/flat_$$corner.log 2>&1 || status=1; \
 	      grep -E '^(PASS|FAIL)|^views_readback' $(READBACK_DIR)/flat_$$corner.log; \
 	    done; \
@@ -165,19 +197,42 @@ views-check:
 # Sign-off
 ################################################################################
 
-# The own checks and the hand-off views run whatever the sign-off verdict,
-# and any of them failing fails the target.
-SIGNOFF_JOBS ?= 8
-# SIGNOFF_FLAGS=--record writes runs/signoff.csv from the run's figures, for
-# a run whose figures are to become the record that later runs are held to.
-SIGNOFF_FLAGS ?=
+# Release 1.0 and its clock ECO are signed off side by side, and the own
+# checks and the hand-off views are run on the ECO's database, whatever the
+# verdicts.  Any of them failing fails the target.  With --record both runs
+# write runs/signoff.csv, so they run one after the other.
+SIGNOFF_JOBS    ?= 6
+SIGNOFF_FLAGS   ?=
+ECO_CONFIG      := signoff/montuno_gce_eco.toml
+SIGNOFF_ECO_OUT ?= build/signoff_eco
+ECO_CHECKS       = FINAL_ODB=$(CLOCK_ECO_RESULTS)/6_final.odb STACK_GDS=$(CLOCK_ECO_RESULTS)/6_final.gds
 
-.PHONY: signoff
-signoff: finish
-	@status=0; \
-	  $(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=$$?; \
-	  $(MAKE) --no-print-directory -k xsim check-stack scan-shift clock-tree hold-buffers clock-structure \
-	    ir-report vt-share check-floorplan views views-check || status=1; \
+.PHONY: signoff signoff-release signoff-eco own-checks
+signoff-release: finish
+	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-eco: clock-eco
+	$(SIGNOFF) run $(ECO_CONFIG) --out $(SIGNOFF_ECO_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+own-checks: clock-eco
+	$(MAKE) --no-print-directory -k $(ECO_CHECKS) xsim check-stack scan-shift clock-tree hold-buffers \
+	  clock-structure ir-report vt-share check-floorplan views views-check store-paths
+
+signoff: clock-eco
+	@mkdir -p build/logs; status=0; \
+	  if [[ "$(SIGNOFF_FLAGS)" == *--record* ]]; then \
+	    $(MAKE) --no-print-directory signoff-release || status=1; \
+	    $(MAKE) --no-print-directory signoff-eco || status=1; \
+	    $(MAKE) --no-print-directory own-checks || status=1; \
+	  else \
+	    $(MAKE) --no-print-directory signoff-release > build/logs/signoff_release.log 2>&1 & release=$$!; \
+	    $(MAKE) --no-print-directory signoff-eco > build/logs/signoff_eco.log 2>&1 & eco=$$!; \
+	    $(MAKE) --no-print-directory own-checks || status=1; \
+	    wait $$release || status=1; wait $$eco || status=1; \
+	    for log in build/logs/signoff_release.log build/logs/signoff_eco.log; do \
+	      echo "==== $$log"; tail -n 40 $$log; \
+	    done; \
+	  fi; \
 	  exit $$status
 
 ################################################################################

@@ -19,8 +19,10 @@ IR_ODB             ?= $(FINAL_ODB)
 IR_SPEF            ?= $(basename $(IR_ODB)).spef
 IR_DIR             ?= $(CHECK_DIR)/ir
 VT_ODB             ?= $(FINAL_ODB)
+STORE_ODB          ?= $(FINAL_ODB)
+STORE_CORNERS      ?= SS TT FF
 
-.PHONY: clock-structure xsim check-stack scan-shift clock-tree hold-buffers ir-report vt-share
+.PHONY: clock-structure xsim check-stack scan-shift clock-tree hold-buffers ir-report vt-share store-paths
 
 ################################################################################
 # RTL
@@ -83,6 +85,19 @@ clock-structure:
 	  status=$$?; grep '^clock_structure: ' $(CHECK_DIR)/clock_structure/openroad.log || \
 	  { echo "clock_structure: FAIL  openroad exit $$status without a report"; exit 1; }; \
 	  [ $$status -eq 0 ] && cat $(CHECK_DIR)/clock_structure/$(basename $(notdir $(FINAL_ODB))).txt
+
+# SRAM clock pins and the kernel stores' worst paths, for the run record
+store-paths:
+	@mkdir -p $(CHECK_DIR)/store_paths
+	@for corner in $(STORE_CORNERS); do \
+	  log=$(CHECK_DIR)/store_paths/openroad_$$corner.log; \
+	  STORE_ODB=$(STORE_ODB) STORE_SPEF=$(basename $(STORE_ODB)).spef STORE_CORNER=$$corner \
+	    STORE_PLATFORM=$(PLATFORM_COPY) \
+	    STORE_REPORT=$(CHECK_DIR)/store_paths/$(basename $(notdir $(STORE_ODB)))_$$corner.txt \
+	    openroad -exit -no_init -threads $(CHECK_THREADS) scripts/store_paths.tcl > $$log 2>&1; code=$$?; \
+	  grep '^store_paths: ' $$log || { echo "store_paths: FAIL  $$corner: openroad exit $$code without a report (see $$log)"; exit 1; }; \
+	  [ $$code -eq 0 ] || exit 1; \
+	done
 
 vt-share:
 	@mkdir -p $(CHECK_DIR)/vt_share

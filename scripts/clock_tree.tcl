@@ -42,6 +42,11 @@ if {[llength $libraries] == 0} { fail "no $corner Liberty in $platform/lib/NLDM"
 set skew_fraction 0.05
 set skew_floor_ps 30.0
 
+# Sign-off bounds the register clock pins' slew at TT only.  The SRAM clock
+# pins are held to the same 60 ps at every corner read here, well inside
+# the 227 ps of the SRAM view's tables.
+set sram_slew_limit_ps 60.0
+
 ################################################################################
 # Design, parasitics and constraints
 ################################################################################
@@ -185,6 +190,7 @@ foreach clock [all_clocks] {
     set on_ports  {}
     set unknown   0
     set slew      [dict create registers {0.0 -} rams {0.0 -}]
+    set ram_pins  {}
     foreach pin [all_registers -clock $name -clock_pins] {
         set inst [$pin instance]
         set latency [rise_latency $pin $clock]
@@ -194,6 +200,7 @@ foreach clock [all_clocks] {
         if {$pin_slew > [lindex [dict get $slew $sinks] 0]} { dict set slew $sinks [list $pin_slew [get_full_name $pin]] }
         if {$sinks eq "rams"} {
             lappend rams $latency
+            lappend ram_pins [list [get_full_name $pin] $latency $pin_slew]
         } else {
             lappend registers $latency
             if {[dict exists $port_registers [get_full_name $inst]]} {
@@ -229,11 +236,27 @@ foreach clock [all_clocks] {
     foreach {sinks label} {registers register rams SRAM} {
         puts $channel [format "%-11s worst %s clock-pin slew: %.1f ps at %s" $name $label {*}[dict get $slew $sinks]]
     }
+    set ram_over {}
+    foreach entry [lsort -index 0 $ram_pins] {
+        lassign $entry pin latency pin_slew
+        set verdict [expr {$pin_slew > $sram_slew_limit_ps ? "over" : "within"}]
+        puts $channel [format "%-11s SRAM %-34s latency %6.1f ps, slew %6.1f ps, %s %.0f ps" $name $pin $latency \
+                           $pin_slew $verdict $sram_slew_limit_ps]
+        if {$pin_slew > $sram_slew_limit_ps} { lappend ram_over [format "%s %.1f ps" $pin $pin_slew] }
+    }
     puts $channel ""
 
-    lappend figures [format "%s insertion %.0f/%.0f/%.0f ps, skew %.0f ps, %d port-path registers within %.1f ps of the mean (limit %.1f), register clock slew %.0f ps" \
-                         $name $low $mean $high [expr {$high - $low}] $port_count $worst $limit \
-                         [lindex [dict get $slew registers] 0]]
+    set figure [format "%s insertion %.0f/%.0f/%.0f ps, skew %.0f ps, %d port-path registers within %.1f ps of the mean (limit %.1f), register clock slew %.0f ps" \
+                    $name $low $mean $high [expr {$high - $low}] $port_count $worst $limit \
+                    [lindex [dict get $slew registers] 0]]
+    if {[llength $ram_pins]} {
+        append figure [format ", %d SRAM clock pins at most %.1f ps of slew (limit %.0f)" [llength $ram_pins] \
+                           [lindex [dict get $slew rams] 0] $sram_slew_limit_ps]
+    }
+    lappend figures $figure
+    if {[llength $ram_over]} {
+        lappend failures "$name SRAM clock-pin slew over $sram_slew_limit_ps ps at [llength $ram_over] pins: [join $ram_over {, }]"
+    }
     if {$port_count == 0} { lappend failures "$name has no register on a port path" }
     if {$worst > $limit} {
         lappend failures [format "%s port-path register %.1f ps from the mean (limit %.1f ps) at %s, %d over" \

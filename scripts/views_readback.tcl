@@ -1,24 +1,30 @@
 ################################################################################
 # views_readback.tcl : the hand-off views read back as an integrator would
 ################################################################################
-# Two parts, chosen by READBACK_PART:
+# Three parts, chosen by READBACK_PART:
 #   lef  (openroad)  every view is there; the platform's technology and cell
 #                    LEF with the block's abstract: the macro's pins against
 #                    the netlist's ports, their edges and layers, the supply
 #                    pins, and no obstruction in the northeast keep-out
 #   flat (openroad)  the routed database with the views' SPEF and the
-#                    model's SDC: each port's worst setup and hold slack, for
-#                    the lib part to hold the model against
+#                    model's SDC: each port's worst setup and hold slack,
+#                    with the data inputs ideal and then driven by the
+#                    sign-off's driving cell, for the lib part to hold the
+#                    model against
 #   lib  (sta)       one corner's Liberty model: its pins against the
 #                    netlist's ports, the clocks' arcs and insertion, and the
 #                    block in a wrapper netlist timed under the port budgets
-#                    of constraints/func.sdc, port by port against flat
+#                    of constraints/func.sdc, port by port against flat with
+#                    the same drive: more than 2 ps of optimism in any
+#                    port's setup or hold slack fails, and so does a port or
+#                    figure that only the block has
 # Environment: READBACK_PART, READBACK_VIEWS (views folder), READBACK_PLATFORM
 # (trimmed platform copy), READBACK_OUT (folder for the wrapper and reports);
 # lef: READBACK_LEF (default the folder's montuno_gce.lef), READBACK_CORNERS
 # (default SS TT FF); flat: READBACK_ODB, READBACK_CORNER; lib:
-# READBACK_CORNER, READBACK_PORTS (ports whose paths are reported).  Prints a PASS or FAIL line for each check and exits 1 on
-# any FAIL, a missing input among them.
+# READBACK_CORNER, READBACK_PORTS (ports whose paths are reported), and the
+# flat part's tables of the corner in READBACK_OUT.  Prints a PASS or FAIL
+# line for each check and exits 1 on any FAIL, a missing input among them.
 
 set project_dir [file normalize [file join [file dirname [info script]] ..]]
 set design montuno_gce
@@ -240,24 +246,10 @@ if {$part eq "lef"} {
 # flat : the block itself, port by port
 ################################################################################
 
-# Each signal port's worst setup and hold slack, in ps, in the design that
-# the model was written from: {port direction setup hold}.
-proc port_slacks {ports} {
-    set found {}
-    foreach port $ports {
-        set object [get_ports -quiet $port]
-        if {$object eq "" || [sta::is_clock [sta::get_port_pin $object]]} continue
-        set direction [get_property $object direction]
-        set side [expr {$direction eq "input" ? "-from" : "-to"}]
-        set row [list $port $direction]
-        foreach delay {max min} {
-            set ends [find_timing_paths $side $object -path_delay $delay -group_path_count 1]
-            lappend row [expr {[llength $ends] ? [format %.2f [sta::time_sta_ui [[lindex $ends 0] slack]]] : ""}]
-        }
-        lappend found $row
-    }
-    return $found
-}
+source [need $project_dir/scripts/port_slacks.tcl]
+
+# The signal ports: every bit but the clocks' own.
+set signal_bits [lmap bit $bits { if {$bit in {core_clk fabric_clk}} continue; set bit }]
 
 if {$part eq "flat"} {
     foreach name {READBACK_ODB READBACK_CORNER} {
@@ -279,12 +271,23 @@ if {$part eq "flat"} {
     set_propagated_clock [all_clocks]
     set_clock_latency -source 0 [all_clocks]
 
-    set table $out/flat_$corner.tsv
-    set channel [open $table w]
-    set rows [port_slacks $bits]
-    foreach row $rows { puts $channel [join $row \t] }
-    close $channel
-    check "flat" [expr {[llength $rows] > 0}] "[llength $rows] ports' worst setup and hold slack in $table"
+    # Data inputs ideal, then driven by the sign-off's driving cell; the
+    # parasitics are read again so that the drivers reach the nets.
+    foreach drive {ideal driven} {
+        if {$drive eq "driven"} {
+            if {[catch { data_input_drivers [need $project_dir/constraints/func.sdc] } drivers]} { fail_input $drivers }
+            foreach command $drivers { uplevel #0 $command }
+            read_spef $spef
+        }
+        set table $out/flat_$corner[expr {$drive eq "driven" ? "_driven" : ""}].tsv
+        set channel [open $table w]
+        set rows [port_slacks $signal_bits]
+        foreach row $rows { puts $channel [join $row \t] }
+        close $channel
+        set timed [lmap row $rows { if {[lindex $row 2] eq "" && [lindex $row 3] eq ""} continue; lindex $row 0 }]
+        check "flat $drive" [expr {[llength $rows] == [llength $signal_bits] && [llength $timed] > 0}] \
+            "[llength $rows] of [llength $signal_bits] signal ports in $table, [llength $timed] with a constrained path"
+    }
     readback_finish "flat $corner"
 }
 
@@ -301,6 +304,9 @@ set sample_ports [expr {[info exists ::env(READBACK_PORTS)] ? $::env(READBACK_PO
 set library ${design}_$corner
 read_liberty [need $views/$library.lib]
 source [need $views/${design}_${corner}_clocks.tcl]
+set buffers [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_INVBUF_{RVT,LVT,SLVT}_${corner}_nldm_*.lib*]
+if {![llength $buffers]} { fail_input "no buffer Liberty of $corner in $platform/lib/NLDM" }
+foreach lib [lsort $buffers] { read_liberty $lib }
 
 set cell [get_lib_cells -quiet $library/$design]
 if {$cell eq ""} { fail_input "$library.lib has no cell $design" }
@@ -424,38 +430,62 @@ puts [format "views_readback: %s wrapper worst slack setup %.1f ps, hold %.1f ps
           $corner $worst_setup $worst_hold $report]
 report_checks -path_delay min_max -format end -group_path_count 5 >> $report
 
-# Port by port against the block itself, where the flat part has run: the
-# model's slack less the block's, so that a positive figure is optimism.
-set table $out/flat_$corner.tsv
-if {[file exists $table]} {
-    set channel [open $table r]
-    set flat {}
-    foreach line [split [string trim [read $channel]] \n] {
-        lassign [split $line \t] port direction setup hold
-        dict set flat $port [list $direction $setup $hold]
+# Port by port against the block itself, with the data inputs ideal and
+# then driven as the flat part drove them: the model's slack less the
+# block's, so that a positive figure is optimism.  A port on one side only,
+# or a figure that the block has and the model lacks, fails; a figure of the
+# model alone is pessimism and counted.
+set tolerance 2.0
+set lines [open $out/model_vs_flat_$corner.tsv w]
+foreach drive {ideal driven} {
+    set table [need $out/flat_$corner[expr {$drive eq "driven" ? "_driven" : ""}].tsv]
+    if {[catch { read_port_slacks $table } flat]} { fail_input $flat }
+    if {$drive eq "driven"} {
+        if {[catch { data_input_drivers $project_dir/constraints/func.sdc } drivers]} { fail_input $drivers }
+        foreach command $drivers { uplevel #0 $command }
     }
-    close $channel
+    set model {}
+    foreach row [port_slacks $signal_bits] { dict set model [lindex $row 0] [lrange $row 1 end] }
     set compared {}
-    foreach row [port_slacks [dict keys $flat]] {
-        lassign $row port direction setup hold
-        lassign [dict get $flat $port] - flat_setup flat_hold
-        foreach {kind model block} [list setup $setup $flat_setup hold $hold $flat_hold] {
-            if {$model eq "" || $block eq ""} continue
-            dict lappend compared "$direction $kind" [list [expr {$model - $block}] $port $model $block]
+    set unmatched {}
+    set model_only 0
+    foreach port $signal_bits {
+        if {![dict exists $flat $port] || ![dict exists $model $port]} {
+            lappend unmatched "$port ([expr {[dict exists $flat $port] ? "not in the model" : "not in $table"}])"
+            continue
+        }
+        lassign [dict get $flat $port] direction flat_setup flat_hold
+        lassign [dict get $model $port] model_direction model_setup model_hold
+        if {$direction ne $model_direction} { lappend unmatched "$port ($direction, $model_direction in the model)"; continue }
+        foreach {kind figure block} [list setup $model_setup $flat_setup hold $model_hold $flat_hold] {
+            if {$block eq ""} {
+                if {$figure ne ""} { incr model_only }
+            } elseif {$figure eq ""} {
+                lappend unmatched "$port ($kind in the block only)"
+            } else {
+                dict lappend compared "$direction $kind" [list [expr {$figure - $block}] $port $figure $block]
+            }
         }
     }
-    set lines [open $out/model_vs_flat_$corner.tsv w]
-    dict for {key rows} $compared {
-        set rows [lsort -real -index 0 $rows]
-        foreach item $rows { puts $lines [join [concat $key [format %.2f [lindex $item 0]] [lrange $item 1 end]] \t] }
+    foreach port [dict keys $flat] { if {$port ni $signal_bits} { lappend unmatched "$port (not in the netlist)" } }
+    check "ports $drive" [expr {[llength $unmatched] == 0}] \
+        "[llength $signal_bits] signal ports, $model_only figures of the model alone[expr {[llength $unmatched] ? ", unmatched: [lrange $unmatched 0 5]" : ""}]"
+
+    foreach key {{input setup} {input hold} {output setup} {output hold}} {
+        if {![dict exists $compared $key]} { check "$key $drive" 0 "no port compared"; continue }
+        set rows [lsort -real -index 0 [dict get $compared $key]]
+        foreach item $rows { puts $lines [join [concat $key $drive [format %.2f [lindex $item 0]] [lrange $item 1 end]] \t] }
         lassign [lindex $rows 0] low low_port
         lassign [lindex $rows end] high high_port
-        puts [format "views_readback: %s model less flat, %-13s %3d ports, %+6.1f (%s) to %+6.1f ps (%s)" \
-                  $corner $key [llength $rows] $low $low_port $high $high_port]
+        set optimistic [lmap item $rows { if {[lindex $item 0] <= $tolerance} continue; lindex $item 1 }]
+        check "$key $drive" [expr {[llength $optimistic] == 0}] \
+            [format "%3d ports, model less flat %+7.2f (%s) to %+7.2f ps (%s)%s" [llength $rows] $low $low_port $high $high_port \
+                 [expr {[llength $optimistic] ? ", [llength $optimistic] optimistic by more than $tolerance ps" : ""}]]
+        puts [format "views_readback: %s %-19s worst optimism %s, worst pessimism %s" $corner "$key $drive" \
+                  [expr {$high > 0 ? [format "%.2f ps (%s)" $high $high_port] : "none"}] \
+                  [expr {$low < 0 ? [format "%.2f ps (%s)" [expr {-$low}] $low_port] : "none"}]]
     }
-    close $lines
-} else {
-    puts "views_readback: no $table, so no port-by-port comparison (READBACK_FLAT_CORNERS)"
 }
+close $lines
 
 readback_finish "lib $corner"
