@@ -11,8 +11,11 @@ Montuno-GCE integration notes
 
 Montuno-GCE is one flat hard block for the chip's seven-metal ASAP7 stack. It
 uses M1 to M7 for signals and supplies and has no shape on M8, M9, V7 or V8.
-Unless a figure names another run, it is from run R11. The closing run of
-release 1.0, R15, differs from R11 as follows: the mean clock arrival of
+Unless a figure names another run, it is from run R11. The delivered
+database is that of release 1.0.1 (run R16): release 1.0's database (R15)
+with one clock ECO, a ``BUFx12`` at each of the two kernel-store SRAM clock
+pins (section 4.1), and timing views fitted to the block (section 7). R15
+differs from R11 as follows: the mean clock arrival of
 core_clk at its registers is 475.5 ps at SS, 348.7 ps at TT and 278.1 ps at
 FF, and that of fabric_clk 200.3, 149.5 and 122.3 ps; the port registers
 lie within 40.3 ps of the mean at SS; the clock slew at the register clock
@@ -20,7 +23,8 @@ pins is at most 49.1 ps at TT; the IR drop is 2.75% on VDD and 2.64% on VSS
 at 101.8 mW; the scan chains keep their ports and lengths and are ordered
 by clock leaf; every port has its buffer, ``scan_in[6]`` and ``scan_in[7]``
 included; and 12 engine registers and one sequencer register have a clock
-buffer of their own. R15 is signed off (section 9).
+buffer of their own. The ECO changes none of these figures. R15 and R16
+are both signed off (section 9).
 Figures that rest on the SRAM's typical-only model are estimates and are
 marked as such (section 9).
 
@@ -234,7 +238,13 @@ Clock           Corner  Mean,     Mean,     Clock pins,         Port register
 ``fabric_clk``  FF      132.7 ps  132.7 ps  102.4 to 163.4 ps   22.9 ps
 ==============  ======  ========  ========  ==================  ==================
 
-The latest ``core_clk`` pin is the clock of a kernel store SRAM. The port
+The latest ``core_clk`` pin is the clock of a kernel store SRAM. In
+release 1.0.1 each kernel store has a ``BUFx12`` of its own, 2.7 um from its
+clock pin, behind the kernel stores' clock gate. Their clock pins see at
+most 29.1 ps of transition at SS and 20.9 ps at TT (264.2 and 231.8 ps in
+release 1.0), and they are clocked 37 to 42 ps earlier than in release 1.0
+(657 ps late arrival at SS, R16). All ten SRAM clock pins are within 60 ps
+of slew at every corner. The port
 registers must lie within 5% of the period of the mean (45.45 ps at
 ``core_clk``, 100 ps at ``fabric_clk``). One register is over at SS, the
 reset synchronizer's output register, and it stands in the pending list
@@ -408,8 +418,8 @@ generated from that run's netlist.
 7. Hand-off views
 =================
 
-``make views`` writes the views into ``build/views`` from the finished
-database, and rebuilds them whenever that database or the constraints change.
+``make views`` writes the views into ``build/views`` from the ECO's finished
+database (``build/flow/clock_eco``), and rebuilds them whenever that database or the constraints change.
 The Liberty views and the SPEF are written one corner per OpenROAD session.
 
 ==================================  ===============================================================
@@ -427,6 +437,7 @@ File                                Content
 ``montuno_gce_<corner>.spef``       Parasitics for ``SS``, ``TT`` and ``FF``
 ``montuno_gce_func.sdc``            Functional constraints
 ``montuno_gce_shift.sdc``           Scan shift constraints
+``model_<corner>/``                 The model as written and the fit's tables, not handed off
 ==================================  ===============================================================
 
 The timing models are written by ``write_timing_model`` with propagated
@@ -438,17 +449,35 @@ helper to place the budgets at the mean arrival, and they can be read only
 where that helper is installed. The clock files give the same arrivals as
 numbers, for a chip flow without it.
 
-The models are optimistic against the block itself. ``write_timing_model``
-leaves out the 5% early and late derates, and each output has only its late
-clock-to-output arc, which then serves for hold too. On R11's database the
-models read every port's setup 4 to 38 ps better at SS than the block timed
-flat, input hold up to 31 ps better and output hold up to 383 ps better.
-A chip-level check with the models must keep about 40 ps of setup margin
-at SS on every tile, pot and AHB port and check output hold from the flat
-netlist. The ``scan_en`` and ``core_rst_n`` arcs come out as ordinary setup
-and hold arcs against ``core_clk``, whereas the block's constraints bound
-them by a maximum delay with no hold check. The model figures above are from the read-back of R11's views; no other
-figure in these notes is taken from the views.
+Each model is fitted to the block. In the same session, the block's ports
+are timed flat with the sign-off derates, SPEF and constraints, once with
+ideal data inputs and once with each data input driven by a ``BUFx2``. Each
+port's arcs are then moved until the model is 1 ps more pessimistic than
+the block at that port. Each output has a second clock-to-output arc, the
+earliest, which carries ``sdf_cond : "early"`` so that the timer keeps both.
+The later arc then serves for setup and the earlier one for hold.
+
+The read-back (``make views-check``) times the block in a wrapper with each
+model under the port budgets of the functional constraints and compares it
+port by port with the block timed flat at SS, TT and FF. It fails where a
+model is more than 2 ps optimistic at any port. The table gives the worst
+pessimism of R16's views (model slack less flat slack, in ps). No port of
+any model is optimistic.
+
+======  ===========  ==========  ============  ===========
+Corner  Input setup  Input hold  Output setup  Output hold
+======  ===========  ==========  ============  ===========
+SS      11.1         13.3        1.0           1.0
+TT      11.1         13.4        1.0           1.0
+FF      8.0          13.8        1.0           1.0
+======  ===========  ==========  ============  ===========
+
+The fit is made at the constraints' 4 fF output load and for inputs driven
+by a ``BUFx2`` or ideal. Each port is compared by its worst path only. The
+``scan_en`` and ``core_rst_n`` arcs come out as ordinary setup and hold arcs
+against ``core_clk``, whereas the block's constraints bound them by a
+maximum delay with no hold check, so the ``core_rst_n`` setup arc is about
+420 ps pessimistic under a plain input delay.
 
 8. Metal stack
 ==============
@@ -506,10 +535,11 @@ Sign-off (R11, and R15 alike) does not cover the following:
 * LVS. ASAP7 has no LVS deck. The GDS's metal and vias were traced to the
   cells' pins, and no device was extracted.
 
-Sign-off of R15 (release 1.0) gave SIGNOFF PASS with no open item: setup
-is met with 18.8 ps at SS, hold with 0.23 ps at FF in both modes (a scan
-hop inside the block, not an interface path), and the port registers lie
-within 40.3 ps of each clock's mean against 45.45 ps. The sign-off's
-pending list (``signoff/pending``) is empty. What the sign-off does not
-cover is listed above; the thin hold margin at FF is a figure of the
-block's own paths and needs nothing from the chip.
+Sign-off of R15 (release 1.0) gave SIGNOFF PASS with no open item, and
+so did the sign-off of R16's ECO database (release 1.0.1), frozen against
+release 1.0. Setup is met with 18.8 ps at SS and hold with 0.24 ps at FF
+in both modes (a scan hop inside the block, not an interface path). The
+port registers lie within 40.3 ps of each clock's mean against 45.45 ps.
+The sign-off's pending list (``signoff/pending``) is empty. What the
+sign-off does not cover is listed above. The thin hold margin at FF is a
+figure of the block's own paths and needs nothing from the chip.

@@ -12,7 +12,7 @@ Montuno-GCE runs
 Each run is listed with the furthest stage it reached. Timing is at the slow
 corner (SS, 0.63 V, 100 C) with 5% OCV and 27 ps of setup uncertainty, ideal
 clocks before the clock tree; hold is at the fast corner. Overflow is from
-the global-route estimate. R08's, R11's, R13's, R14's and R15's figures are sign-off's, on the extracted
+the global-route estimate. R08's, R11's, R13's, R14's, R15's and R16's figures are sign-off's, on the extracted
 layout; R12's are the ECO stage's first extraction; R09's are the ECO stage's own extraction, read back for each
 corner, and R10's are from before the tree step's repair, where it was
 stopped. DRC counts the errors that sign-off judges. Cells count standard cells without
@@ -36,6 +36,7 @@ R12    451a954      ECO (failed)     -11.6 ps     -49.0 ps    -0.7 ps     0     
 R13    36a5f3f      sign-off         -19.1 ps     -52.7 ps    +0.06 ps    0         0      47,502 cells placed
 R14    8d9c119      sign-off         -17.4 ps     -96.5 ps    -0.4 ps     0         0      47,499 cells placed
 R15    14de279      sign-off (PASS)  +18.8 ps     0 ps        +0.23 ps    0         0      47,513 cells placed
+R16    721ac61      sign-off (PASS)  +18.8 ps     0 ps        +0.24 ps    n/a       0      47,515 cells placed
 =====  ===========  ===============  ===========  ==========  ==========  ========  =====  =================
 
 2. Records
@@ -56,12 +57,15 @@ R15    14de279      sign-off (PASS)  +18.8 ps     0 ps        +0.23 ps    0     
 * ``R13.rst`` : own tree buffers for late port groups, the ECO's repair rounds, sign-off
 * ``R14.rst`` : far clock pins moved to a nearer leaf, own buffers for late launches, routed and signed off
 * ``R15.rst`` : late captures, own stub buffers, threshold-voltage swaps in the ECO
+* ``R16.rst`` : clock ECO on the kernel stores' SRAM clock pins, fitted timing views (release 1.0.1)
 * ``VIEWS.rst`` : hand-off views of R11 and their read-back
 
 3. Recorded figures
 ===================
 
-``signoff.csv`` holds the main figures of the last whole sign-off run. It
-is written by ``signoff run signoff/montuno_gce.toml --record`` (here the
-whole run of R15, by ``make signoff SIGNOFF_FLAGS=--record``) and not edited; the sign-off check ``record``
+``signoff.csv`` holds the main figures of the last whole sign-off run of
+each configuration. It is written by ``signoff run --record`` and not
+edited: the rows of ``montuno_gce`` by the whole run of R15 (``make signoff
+SIGNOFF_FLAGS=--record``), those of ``montuno_gce-eco`` by the ECO's first
+whole run in R16 (``make signoff-eco SIGNOFF_FLAGS=--record``); the sign-off check ``record``
 compares later runs with it.

@@ -8,44 +8,53 @@ feed-forward FFT engine runs six passes per tile through two ping-pong sets of
 four 256 x 128 SRAM macros, and two more macros hold the kernel spectra. The
 block is placed flat on a seven-metal ASAP7 stack (M1 to M7) at 1.1 GHz.
 
-**Release 1.0** is commit 14de279: the frozen RTL and the flow that built
-run R15, which the sign-off command passed (`SIGNOFF PASS`, 28 checks
-passed) in a clean clone of that commit beside the working checkout. The
-commits after it add only the records and documents of that run.
+**Release 1.0.1** is commit 721ac61 (run R16). It is release 1.0's
+database with one clock ECO, a buffer at each kernel-store SRAM clock pin,
+and timing views fitted to the block. In a clean clone of that commit
+beside the working checkout, `make signoff` built release 1.0's database,
+then the ECO, and the sign-off command passed both (`SIGNOFF PASS`).
+**Release 1.0** is commit 14de279 (run R15), whose frozen RTL and flow
+`make` still builds unchanged. The commits after each release add only
+records and documents.
 
-![Routed layout](runs/img/routed_r15.png)
+![Routed layout](runs/img/routed_r16.png)
 
-The picture is the finished database of run R15: the ten SRAM macros
+The picture is the finished database of run R16: the ten SRAM macros
 (yellow) in two rows of walls, the logic between them along the central
 spine, the M7 supply straps and the empty keep-out at the northeast corner.
+The two kernel stores are the middle pair of the north wall. Their new
+clock buffers sit at the top of the channel between them.
 
 ## Targets and results
 
-The table compares the requirements with the figures of R15, the closing
-run of release 1.0 (`runs/R15.rst`): `make signoff NUM_CORES=8
-SIGNOFF_FLAGS=--record` in a clean clone of commit 14de279, whose build
-stages were all current by content, and `signoff run
-signoff/montuno_gce.toml --release` on the same build.
+The table compares the requirements with the figures of R16, the closing
+run of release 1.0.1 (`runs/R16.rst`): `make signoff NUM_CORES=8` in a
+clean clone of commit 721ac61, whose build stages were all current by
+content, and `signoff run --release` on both configurations of the same
+build. The design figures are those of the ECO's database
+(`signoff/montuno_gce_eco.toml`).
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Tile time | about 12,300 cycles or less | 9,760 cycles (`FIGURE tile_cycles`) | R15 |
-| Cells | about 50,000 | 47,513 standard cells placed (7,078.8 um2; 41,470 at synthesis), 10 macros | R15 |
-| Utilization at floorplan | 52% | 52.2% at the floorplan with taps (`make check-floorplan`); 54.1% routed | R15 |
-| Outline | about 1.1:1, fixed at RTL freeze | 212.112 x 194.400 um die (41,235 um2, the locked goal), 207.792 x 190.080 um core (1.093:1) | R15 |
-| SLVT share | at most 25% of cells | 7.0% of 55,919 cells with taps on the finished database (`make vt-share`) | R15 |
-| Setup, func, SS, 5% OCV, 27 ps | met | met: +18.8 ps at SS, +172.0 ps at TT, +230.9 ps at FF (sign-off) | R15 |
-| Hold, func and shift, SS, TT and FF | met | met: +10.4 ps at SS, +12.7 ps at TT, +0.23 ps at FF in both modes (sign-off) | R15 |
-| Setup, shift | met | met: +468.5 ps at SS (sign-off) | R15 |
-| Port-register skew | within 5% of the period of the clock's mean arrival, 45.45 ps at core_clk | met: 40.3 ps at SS (sign-off `clocks`) | R15 |
-| Clock-pin slew at TT | at most 60 ps | met: 49.1 ps at worst (sign-off `clocks`) | R15 |
-| Static IR drop, VDD and VSS | at most 3% | 2.75% on VDD and 2.64% on VSS at the workload's 101.8 mW (sign-off `ir`); 2.70% and 2.61% by `make ir-report` at the workload's toggles; both estimates on the SRAM's typical-only view | R15 |
-| Stack | nothing on M8, M9, V7, V8 | no shape above M7 in the GDS (`make check-stack`) | R15 |
-| Routing | clean | no router violation, open or short (sign-off `routing`); LVS by trace passes; the kit deck found nothing on the windows it sampled, beside 50,529 markers of 16 rules that stock blocks break too (sign-off `drc`) | R15 |
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**: 28 passed, not applicable: frozen, antenna, rebuilt, levels, faults, record; the `--release` run on the same build: SIGNOFF PASS, 29 passed, its `record` check matching this run's `runs/signoff.csv` on 18 of 18 items | R15 |
+| Tile time | about 12,300 cycles or less | 9,760 cycles (`FIGURE tile_cycles`) | R16 |
+| Cells | about 50,000 | 47,515 standard cells placed (7,079.2 um2; 41,470 at synthesis), 10 macros | R16 |
+| Utilization at floorplan | 52% | 52.2% at the floorplan with taps (`make check-floorplan`); 54.1% routed | R16 |
+| Outline | about 1.1:1, fixed at RTL freeze | 212.112 x 194.400 um die (41,235 um2, the locked goal), 207.792 x 190.080 um core (1.093:1) | R16 |
+| SLVT share | at most 25% of cells | 7.0% of 55,921 cells with taps on the ECO's finished database (`make vt-share`) | R16 |
+| Setup, func, SS, 5% OCV, 27 ps | met | met: +18.8 ps at SS, +172.0 ps at TT, +230.9 ps at FF (sign-off) | R16 |
+| Hold, func and shift, SS, TT and FF | met | met: +10.5 ps at SS, +11.4 ps at TT, +0.24 ps at FF in both modes (sign-off) | R16 |
+| Setup, shift | met | met: +468.5 ps at SS (sign-off) | R16 |
+| Port-register skew | within 5% of the period of the clock's mean arrival, 45.45 ps at core_clk | met: 40.3 ps at SS (sign-off `clocks`) | R16 |
+| Clock-pin slew at TT | at most 60 ps | met: 49.1 ps at the register clock pins (sign-off `clocks`); the ten SRAM clock pins at most 30.1 ps at SS, 22.1 ps at TT (`make clock-tree`; 266.6 ps at SS in release 1.0) | R16 |
+| Static IR drop, VDD and VSS | at most 3% | 2.75% on VDD at the workload's 101.8 mW (sign-off `ir`); 2.70% and 2.61% on VDD and VSS by `make ir-report`; both estimates on the SRAM's typical-only view | R16 |
+| Stack | nothing on M8, M9, V7, V8 | no shape above M7 in the GDS (`make check-stack`) | R16 |
+| Routing | clean | no router violation, open or short (sign-off `routing`); LVS by trace passes; the kit deck found nothing on the windows it sampled, beside 50,529 markers of 16 rules that stock blocks break too (sign-off `drc`) | R16 |
+| Change after freeze | ports, pins, outline, logic and placement kept | 2 cells added, none moved, resized or removed, 91 nets counted as rerouted (3 routed anew, 88 tree nets with only their pin vias' taper flag dropped) (sign-off `frozen`) | R16 |
+| Timing views | never optimistic | no port optimistic at SS, TT or FF; pessimistic by at most 13.75 ps (`make views-check`) | R16 |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** on both: release 1.0 (`montuno_gce`) 29 passed, not applicable frozen, antenna, rebuilt, levels, faults; the ECO (`montuno_gce-eco`) 30 passed with `frozen`, not applicable antenna, rebuilt, levels, faults. `--release` on the same build: SIGNOFF PASS on both, each `record` check matching `runs/signoff.csv` on 18 of 18 items | R16 |
 
-The design is **signed off** by the sign-off command at release 1.0.
-`signoff/pending` holds no row. The hold margin at FF is thin (+0.23 ps),
+The design is **signed off** by the sign-off command at release 1.0.1.
+`signoff/pending` holds no row. The hold margin at FF is thin (+0.24 ps),
 and the sign-off's coverage has the limits listed under Open below.
 
 ## Status
@@ -66,7 +75,10 @@ R14, R15), the own checks on the finished database (scan shift through
 every chain of the routed netlist, clock tree with the extracted wires, IR
 drop at the workload's toggles, hold buffers by kind, clock structure,
 SLVT share), and the hand-off views built by `make views` and read back by
-`make views-check`.
+`make views-check`. Release 1.0.1 (R16) adds the clock ECO on release 1.0's
+database (`make clock-eco`), signed off with the frozen check against
+release 1.0, the SRAM clock pins in the own clock-tree check, and timing
+views fitted to the block and compared at every port and corner.
 
 R15 closed the last sign-off items of R13 and R14: setup at SS (-19.1 ps
 in R13) by the tree step's late captures and the ECO's swaps of the kernel
@@ -77,8 +89,7 @@ capture's tree buffers to SLVT.
 
 Open:
 
-- The hold margin at FF is +0.23 ps in sign-off (+0.2 ps on the ECO's
-  own extraction), on a scan hop, `u_engine.g_kernel[1].u_multiply.p_im[7]`
+- The hold margin at FF is +0.24 ps in sign-off (R16; +0.23 ps in R15), on a scan hop, `u_engine.g_kernel[1].u_multiply.p_im[7]`
   to the scan input of `u_pot_out.g_line[1].g_pos[1].pos_q[11]`. The path
   that the ECO's hold swaps fixed, `u_sequencer.out_desc[22]` to
   `u_pot_out.tile_desc[0][22]`, holds with 4.8 ps.
@@ -90,11 +101,15 @@ Open:
   block they fail (RSZ-0074 on one net's global route, or a crash in the
   global router, `runs/R13.rst`). The swaps replace them only for the
   misses that a threshold change can fix.
-- The timing models of the views are optimistic against the block (no
-  derates, no minimum clock-to-output), as the integration notes state.
-- The kernel stores' SRAM clock pins read 363 to 368 ps of clock slew at
-  SS on placement estimates (R14's tree step); sign-off's clock-slew check
-  covers the register clock pins, and that SRAM figure is not judged by it.
+- The timing models are fitted at the constraints' 4 fF output load and
+  for ideal or `BUFx2`-driven inputs, and each port is compared by its worst
+  path only. The `core_rst_n` arc is about 420 ps pessimistic where a chip
+  times that input by an input delay.
+- The ECO's detailed route writes the pin vias of 88 wide-spaced tree nets
+  back without their taper flag (same shapes). Loaded afresh, the router
+  marks 452 spacing faults between those nets and the rails that its own
+  route of release 1.0 did not mark. Sign-off's routing check passes both
+  databases.
 - DRC ran on the windows that the kit's deck samples, not on the whole die;
   LVS is by trace, with no device extraction.
 - Four lanes are not built. The accuracy of the block floating point is
@@ -126,9 +141,10 @@ Other targets:
 | `make place` | synthesis, scan swap, floorplan, power grid and placement into `build/flow/base` |
 | `make check-floorplan early` | the floorplan check and `signoff run --early` on the placed database |
 | `make xsim scan-shift` | four-state reset simulation and scan shift through every chain |
-| `make signoff` | rebuilds everything to GDS, runs the full sign-off, the own checks and the hand-off views (`SIGNOFF_FLAGS=--record` also writes `runs/signoff.csv`) |
+| `make clock-eco` | release 1.0's finished database, then the kernel-store clock ECO and its finishing steps into `build/flow/clock_eco` |
+| `make signoff` | rebuilds everything to the ECO's GDS, signs off release 1.0 and the ECO side by side, and runs the own checks and the hand-off views on the ECO's database (`SIGNOFF_FLAGS=--record` also writes `runs/signoff.csv`, the two runs then one after the other) |
 | `make views views-check` | the hand-off views in `build/views` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) and their read-back |
-| `make scan-shift clock-tree hold-buffers clock-structure ir-report` | the own checks and reports on the finished database |
+| `make scan-shift clock-tree hold-buffers clock-structure ir-report store-paths` | the own checks and reports on release 1.0's finished database (`FINAL_ODB=` names another, as `make own-checks` does for the ECO's) |
 
 `build/` holds everything that is generated. It may be a link to a cache
 folder, and it is rebuilt from committed files.
