@@ -99,20 +99,14 @@ foreach layer_name {M1 M2 M3} {
 # Router run
 ################################################################################
 
-# The router first takes the access points stored with the finished route,
-# which saves a pin access of about two thirds of the iteration's time.
-# Cells swapped after the last pin access (the ECO stage's threshold swaps)
-# keep the access points of their old master, and the router then stops at
-# the first of them (DRT-1231), so pin access is run afresh and the route
-# started again.
+# Pin access runs afresh.  With the access points stored with the finished
+# route (-no_pin_access), a cell swapped after the last pin access (the ECO
+# stage's threshold swaps) keeps its old master's access points: the router
+# stopped at the first of them with DRT-1231 on release 1.0.1, and with
+# signal 6 in FlexDRWorker::initNet_term, which no catch survives, on R18.
 set route_args [list -droute_end_iter 0 -output_drc $drc_report -verbose 1]
-set pin_access "stored access points"
-if {[catch {detailed_route -no_pin_access {*}$route_args} message]} {
-    if {![string match *DRT-1231* $message]} { fail "detailed_route stopped ($message)" }
-    set pin_access "pin access run again, the stored access points being stale (DRT-1231)"
-    file delete -force $drc_report
-    if {[catch {detailed_route {*}$route_args} message]} { fail "detailed_route stopped ($message)" }
-}
+set pin_access "pin access run afresh"
+if {[catch {detailed_route {*}$route_args} message]} { fail "detailed_route stopped ($message)" }
 set router_count [detailed_route_num_drvs]
 set seconds [expr {[clock seconds] - $start}]
 

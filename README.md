@@ -114,10 +114,12 @@ Open for release 1.1 (R18, `signoff/pending`):
   the target of +45.5 ps.
 - Hold at FF is -4.7 ps on 5 endpoints, worst `scan_in[5]` to the scan
   input of `u_engine.g_kernel[0].u_multiply.e9_im[44]`, against +5 ps.
-- The router-markers check cannot run on R18's database: the detailed
-  router stops with signal 6 (a `tool:` row). No marker count of R18
-  exists. The 452 markers of releases 1.0 and 1.0.1 all lie on the old
-  tree's `CTS_NDR` spacing rule, which the new tree does not use.
+- Router markers: none on R18's database loaded afresh (`make
+  router-markers`, 1,321 s at four threads, pin access run afresh). The
+  check first took the access points stored with the route, and the
+  router then stopped with signal 6 on the ECO stage's swapped cells. The
+  452 markers of releases 1.0 and 1.0.1 all lie on the old tree's
+  `CTS_NDR` spacing rule, which the new tree does not use.
 - The timing views of R18 are optimistic by up to 105.5 ps (`make
   views-check`), because their fit was made on release 1.0.1's tree.
 - R18 is the first of the three attempts that the targets allow; the
