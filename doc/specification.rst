@@ -627,11 +627,26 @@ included) must lie within 5% of the period of that mean, 45.45 ps at
 ``core_clk``. The tree holds them there by its skew alone. Scan chains are
 reordered by leaf once the tree is built (section 10), and scan hops between
 leaves are repaired for hold like any other path. The gate copies' enable
-and test enable nets are repaired for slew and fanout, and each copy takes
-its test enable from the scan-enable net of a register that it clocks.
-Timing repair then runs for setup and hold at SS and FF with the flow's
-margins (0 ps and 10 ps), and the ECO stage's threshold swaps aim at the
-release targets of +45.5 ps of setup at SS and +5 ps of hold at FF.
+nets are repaired for slew and fanout. Their test enables get a tree of
+their own from the input buffer of ``scan_en``: leaves of at most 12
+copies within 40 um (BUFx6f), branches of at most six leaves (BUFx12f),
+trunk nodes of four and a root (BUFx16f), all SLVT and each at the
+centroid of its loads. The DC gates need 80 to 97 ps of test-enable setup
+at SS against 45 to 50 ps for ICGx2 to ICGx5, and the copies therefore
+cannot sit at the end of the registers' scan-enable tree, eight buffers
+below the port, where R18 missed the 909 ps bound by 7.6 ps.
+
+Timing repair then runs for setup and hold at SS and FF, with margins of
+30 ps for setup, so that the release target of +45.5 ps at SS is aimed at
+on estimated wires, and 10 ps for hold. Hold repair in the tree stage may
+use the kit's hold buffers (HB1xp67 to HB4xp67), which the flow's
+don't-use list bars elsewhere. After the repair, every input port path
+with less than 20 ps of hold at either corner gets a BUFx2 in front of its
+endpoint, up to four a port, where the endpoint keeps 60 ps of setup: the
+flow, with both corners in one session, read the hold of input port paths
+about 15 ps better than sign-off in R18. The ECO stage's threshold swaps
+aim at the release targets of +45.5 ps of setup at SS and +5 ps of hold
+at FF.
 
 10. Test
 ========

@@ -18,3 +18,13 @@ export BACKEND_CLOCK_LAYER  = M5
 export PRE_GLOBAL_ROUTE_TCL        = $(PROJECT_DIR)/flow/route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+################################################################################
+# Repair margins
+################################################################################
+
+# Release 1.1 asks for +45.5 ps of setup at SS.  In R18, with no margin,
+# the tree stage's repair stopped at -4.5 ps on estimated wires and sign-off
+# read +25.0 ps between registers, so the tree and global route stages'
+# repairs aim 30 ps above zero.
+export SETUP_SLACK_MARGIN = 30

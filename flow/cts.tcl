@@ -15,6 +15,7 @@ set_wire_rc -clock -layer $::env(BACKEND_CLOCK_LAYER)
 source $::env(PROJECT_DIR)/flow/cts_tree.tcl
 ::tree::build core_clk
 ::tree::build fabric_clk
+::tree::scan_enable scan_en
 
 set_placement_padding -global \
     -left  $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
@@ -59,7 +60,52 @@ backend_report "CTS before repair"
 write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/4_1_cts_tree.sdc
 
+# The kit's hold buffers (HB*xp67) are barred from the flow by the *xp*
+# pattern of the don't-use list; here they may serve hold repair, where one
+# gives the delay of two or three BUFx2 (R18: 1,326 hold buffers in this
+# repair, 1,500 in all, against the limit of 1,600).
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing_helper
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+detailed_placement
+
+################################################################################
+# Input port hold
+################################################################################
+
+# Sign-off times one corner at a time and counts each port's budget from the
+# register nearest that corner's mean arrival; the flow, with both corners
+# in one session, read input port hold about 15 ps better than sign-off in
+# R18 (scan_in[5]: +10.0 ps at global route, -4.7 ps at sign-off at FF).
+# Each input port path with less than 20 ps of hold gets a buffer in front
+# of its endpoint, up to four a port, while the endpoint keeps 60 ps of
+# setup.  The buffers are named hold_port<N> and count as hold buffers.
+proc ::pad_port_hold {margin room} {
+    set added 0
+    foreach port [all_inputs -no_clocks] {
+        set name [get_full_name $port]
+        for {set round 0} {$round < 4} {incr round} {
+            set paths [find_timing_paths -from $port -path_delay min -group_path_count 1]
+            if {![llength $paths]} break
+            set path [lindex $paths 0]
+            set slack [get_property $path slack]
+            if {$slack >= $margin} break
+            set endpoint [get_property $path endpoint]
+            set setup [find_timing_paths -to $endpoint -path_delay max -group_path_count 1]
+            if {[llength $setup] && [get_property [lindex $setup 0] slack] < $room} {
+                utl::warn FLW 1220 [format "%s: hold %.1f ps at %s, left for lack of setup room" \
+                    $name $slack [get_full_name $endpoint]]
+                break
+            }
+            incr added
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $endpoint] \
+                -buffer_name hold_port$added -net_name hold_port_net$added
+        }
+    }
+    utl::info FLW 1221 "$added buffers pad input port paths to $margin ps of hold"
+}
+
+::pad_port_hold 20.0 60.0
 detailed_placement
 check_placement -verbose
 

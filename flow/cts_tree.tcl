@@ -41,7 +41,7 @@ set ::tree::masters [dict create \
 # larger gates (DC) need 30 to 40 ps more enable setup at SS, so they come
 # last and are taken only by a late or slow gate copy.
 set ::tree::sizes [dict create \
-    leaf        {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L
+    leaf        {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L
                  BUFx16f_ASAP7_75t_L} \
     leaf_gate   {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
                  ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L} \
@@ -195,21 +195,6 @@ proc ::tree::driver {role x y {gate NULL}} {
     return $inst
 }
 
-# A gate copy takes its test enable from the scan-enable net of a register
-# that it clocks, so that the enable comes from the split tree nearby and
-# not from the old gate's net across the die (R17: -326.6 ps at SS from
-# scan_en to a copy's SE before the repair).
-proc ::tree::local_scan_enable {copy iterms} {
-    foreach iterm $iterms {
-        set enable [[$iterm getInst] findITerm SE]
-        if {$enable eq "NULL" || [$enable getNet] eq "NULL"} continue
-        set pin [$copy findITerm SE]
-        $pin disconnect
-        $pin connect [$enable getNet]
-        return
-    }
-}
-
 proc ::tree::input {inst} {
     $inst findITerm [expr {[is_gate $inst] ? "CLK" : "A"}]
 }
@@ -288,7 +273,6 @@ proc ::tree::leaves {sinks} {
             set iterms {}
             foreach member $cluster { lappend iterms [lindex $member 0] }
             foreach iterm $iterms { attach $iterm [output_net $driver] }
-            if {$leaf_gate ne "NULL"} { local_scan_enable $driver $iterms }
             lappend leaves [list $driver $branch_gate]
         }
     }
@@ -328,7 +312,6 @@ proc ::tree::branches {leaves} {
                     if {[is_sink $iterm]} { lappend registers $iterm }
                 }
             }
-            if {$branch_gate ne "NULL"} { local_scan_enable $driver $registers }
             lappend branches $driver
             dict lappend placed $branch_gate [list $driver {*}[centroid $cluster]]
         }
@@ -555,4 +538,93 @@ proc ::tree::balance {clock_net rounds tolerance slew_limit} {
         utl::info FLW 1208 "$clock_net slew round $round: $resized drivers over $slew_limit ps resized"
         if {$resized == 0} break
     }
+}
+
+################################################################################
+# Test enable of the gate copies
+################################################################################
+
+# The gate copies' test enables get a tree of their own from the port's
+# input buffer: leaves of at most enable_leaf_size copies within
+# enable_leaf_span, at most enable_branch_size leaves a branch, and one
+# root.  In R18 each copy took the scan-enable net of a register that it
+# clocks, eight buffers below the port, and the path from scan_en to the
+# DC gates' test enable (88 ps of setup at SS) missed its 909 ps bound by
+# 7.6 ps at sign-off.  A tree rebuilt by place for all 8,545 scan-enable
+# pins, with its root at the port, read -98.4 ps on estimated wires against
+# -7.0 ps for the placement's tree, so only the copies move.
+set ::tree::enable_leaf_size   12
+set ::tree::enable_leaf_span   40
+set ::tree::enable_branch_size 6
+set ::tree::enable_masters [dict create \
+    root   BUFx16f_ASAP7_75t_SL \
+    trunk  BUFx16f_ASAP7_75t_SL \
+    branch BUFx12f_ASAP7_75t_SL \
+    leaf   BUFx6f_ASAP7_75t_SL]
+
+proc ::tree::enable_buffer {role x y} {
+    variable block
+    variable db
+    variable dbu
+    variable count
+    set master [$db findMaster [dict get $::tree::enable_masters $role]]
+    if {$master eq "NULL"} { utl::error FLW 1210 "no master [dict get $::tree::enable_masters $role]" }
+    incr count
+    set inst [odb::dbInst_create $block $master "copy_enable_${role}_$count"]
+    set net [odb::dbNet_create $block "copy_enable_${role}_${count}_net"]
+    [$inst findITerm Y] connect $net
+    lassign [outside_macros $x $y] x y
+    set core [$block getCoreArea]
+    set left [expr {min(max(round($x * $dbu - [$master getWidth] / 2), [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set bottom [expr {min(max(round($y * $dbu - [$master getHeight] / 2), [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $left $bottom
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+# One level: the points {iterm x y} in clusters, each on a new buffer at
+# its centroid.  Returns the buffers' inputs as points.
+proc ::tree::enable_level {points role size span} {
+    set next {}
+    foreach cluster [bisect $points $size $span] {
+        set buffer [enable_buffer $role {*}[centroid $cluster]]
+        foreach member $cluster { attach [lindex $member 0] [[$buffer findITerm Y] getNet] }
+        lappend next [list [$buffer findITerm A] {*}[centroid $cluster]]
+    }
+    return $next
+}
+
+proc ::tree::scan_enable {port} {
+    variable block
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { utl::error FLW 1211 "no net on port $port" }
+    # The port's own input buffer, where there is one, feeds the root.
+    set source [$bterm getNet]
+    set loads {}
+    foreach iterm [$source getITerms] { if {[$iterm isInputSignal]} { lappend loads $iterm } }
+    if {[llength $loads] == 1} {
+        set inst [[lindex $loads 0] getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} { set source [[$inst findITerm Y] getNet] }
+    }
+
+    set pins {}
+    foreach inst [$block getInsts] {
+        if {![is_gate $inst]} continue
+        set pin [$inst findITerm SE]
+        lappend pins [list $pin {*}[center $pin]]
+    }
+    if {![llength $pins]} { utl::error FLW 1212 "no gate copies to take $port" }
+
+    set points [enable_level $pins leaf $::tree::enable_leaf_size $::tree::enable_leaf_span]
+    set leaves [llength $points]
+    set points [enable_level $points branch $::tree::enable_branch_size 1e9]
+    set branches [llength $points]
+    # A root alone on ten branches across the die saw 104 fF and 89 ps of
+    # slew on estimated wires, so trunk nodes of four come between.
+    while {[llength $points] > 4} { set points [enable_level $points trunk 4 1e9] }
+    set root [enable_buffer root {*}[centroid $points]]
+    foreach member $points { attach [lindex $member 0] [[$root findITerm Y] getNet] }
+    [$root findITerm A] connect $source
+    utl::info FLW 1213 [format "%s: %d gate copies' test enables on %d leaves and %d branches from %s" \
+        $port [llength $pins] $leaves $branches [$source getName]]
 }

@@ -20,6 +20,9 @@ set report [setting HOLD_BUFFERS_REPORT $project_dir/build/checks/hold_buffers/[
 
 # Release target for the whole block, every load class together
 set total_limit 1600
+# Repair names its buffers hold<N>; the tree stage pads input port paths
+# with buffers named hold_port<N>, which count as well.
+set hold_name {^hold(_port)?[0-9]+$}
 
 if {![file exists $odb]} { fail "$odb not found" }
 if {[catch {read_db $odb} message]} { fail "$odb not readable ($message)" }
@@ -78,7 +81,7 @@ set loose   {}
 set longest 0
 set longest_end "-"
 foreach inst [$block getInsts] {
-    if {![regexp {^hold[0-9]+$} [$inst getName]]} continue
+    if {![regexp $::hold_name [$inst getName]]} continue
     incr total
     if {![is_buffer $inst]} {
         lappend loose "[$inst getName] is a [[$inst getMaster] getName]"
@@ -99,7 +102,7 @@ foreach inst [$block getInsts] {
             if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
         }
     }
-    if {$driver ne "NULL" && [regexp {^hold[0-9]+$} [$driver getName]]} { incr strings; continue }
+    if {$driver ne "NULL" && [regexp $::hold_name [$driver getName]]} { incr strings; continue }
 
     # From the head of each string, follow the only load while it is another hold buffer.
     set length 1
@@ -112,7 +115,7 @@ foreach inst [$block getInsts] {
                 if {[$iterm isInputSignal]} { lappend loads $iterm }
             }
         }
-        if {[llength $loads] != 1 || ![regexp {^hold[0-9]+$} [[[lindex $loads 0] getInst] getName]]} break
+        if {[llength $loads] != 1 || ![regexp $::hold_name [[[lindex $loads 0] getInst] getName]]} break
         set tail [[lindex $loads 0] getInst]
         incr length
     }
