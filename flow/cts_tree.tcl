@@ -23,6 +23,12 @@ set ::tree::branch_size   8
 set ::tree::branch_span   50
 set ::tree::trunk_size    4
 
+# fabric_clk's 309 sinks take 6 branches, which the 50 um trunk span spread
+# over three trunk levels: 253 ps to its registers at SS in R19, and every
+# scan_en path counts from that mean arrival.  Its trunk clusters by count
+# alone, which leaves one trunk node.
+set ::tree::trunk_spans [dict create fabric_clk 1e9]
+
 # A spread group of sinks keeps at least this many together up to twice the
 # leaf span, since a lightly loaded leaf runs early.
 set ::tree::smallest      6
@@ -340,6 +346,9 @@ proc ::tree::trunk {drivers root_net} {
     variable trunk_size
     variable branch_span
     set span $branch_span
+    if {[dict exists $::tree::trunk_spans [$root_net getName]]} {
+        set span [dict get $::tree::trunk_spans [$root_net getName]]
+    }
     while {[llength $drivers] > 1} {
         set members {}
         foreach inst $drivers {

@@ -74,3 +74,25 @@ copy's test enable) and +11.3 ps.
 Global route ended with no overflow (19.5% of the resources used), setup
 +2.4 ps and hold +10.0 ps after its repair, which added 72 hold buffers
 (R18: -11.2 ps and +10.0 ps, 174 hold buffers).
+
+4. Third attempt: a shorter fabric_clk tree (R20)
+=================================================
+
+Every ``scan_en`` path counts from 300 ps after fabric_clk's mean arrival,
+which was 253.4 ps at SS on estimated wires in R19's tree stage: the six
+branches of fabric_clk's 309 sinks lie more than 50 um apart, so its trunk
+took three levels. R20 lets fabric_clk's trunk cluster by count alone
+(``::tree::trunk_spans``), which leaves one trunk node, and is otherwise
+R19. It was built from R19's placement in a build folder of its own
+(``vc``), at four threads. Its tree stage::
+
+    [INFO FLW-1207] fabric_clk leaf balance round 5: mean 216.9 ps, farthest 12.6 ps off, 3 resized
+    [INFO FLW-0990] CTS before repair slow: setup WNS -81.7 ps TNS -64517.4 ps, hold WNS -42.0 ps
+    [INFO RSZ-0032] Inserted 843 hold buffers.
+    [INFO FLW-0990] CTS after repair slow: setup WNS 30.0 ps TNS 0.0 ps, hold WNS 24.3 ps
+    [INFO FLW-0990] CTS after repair fast: setup WNS 182.9 ps TNS 0.0 ps, hold WNS 10.0 ps
+    [INFO FLW-0991] CTS after repair: 43908 cells, 6819 um2
+
+fabric_clk's mean arrival fell by 36.5 ps, and the repair reached its
+30 ps setup margin (R19: +7.7 ps, TNS -223.9 ns before the repair against
+-64.5 ns here).
