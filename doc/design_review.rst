@@ -276,3 +276,52 @@ or run that covers it. Run R17 is the first build of the planned tree.
      - The saving is measured, not assumed: a goal bounds the clock power
        at 6.214 mW.
      - Sign-off ``goals`` (``clock_power_mw``)
+
+Findings of run R18
+-------------------
+
+The first routed build of the planned tree (R18) showed four faults that
+the review above did not name. Each is listed with its fix and the run that
+judged it (runs R19 and R20).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C16
+     - Gate copies took their test enable from a register's scan-enable
+       net, eight buffers below ``scan_en``, and the DC gates need 80 to
+       97 ps of test-enable setup at SS: -7.6 ps against the 909 ps bound.
+     - Serious
+     - The copies' test enables get a tree of their own from the port's
+       input buffer (specification, section 9.4). A tree rebuilt for all
+       8,545 scan-enable pins was slower on estimated wires (-98.4 ps) and
+       was dropped.
+     - Sign-off ``slack``; R19
+   * - C17
+     - Every ``scan_en`` path counts from fabric_clk's mean arrival, which
+       three trunk levels put at 253 ps at SS, so about 3,000 test enables
+       lay under the +45.5 ps setup target.
+     - Serious
+     - fabric_clk's trunk clusters by count alone: one trunk node, 36.5 ps
+       earlier on estimated wires.
+     - Sign-off ``goals``; R20
+   * - C18
+     - The flow, with both corners in one session, read input port hold
+       about 15 ps better than sign-off (``scan_in[5]``: +10.0 ps against
+       -4.7 ps at FF).
+     - Serious
+     - Input port paths under 20 ps of hold get a buffer before their
+       endpoint in the tree stage; those buffers count as hold buffers.
+     - Sign-off ``slack`` (hold at FF); ``make hold-buffers``; R19
+   * - C19
+     - The router check, on stored access points, stopped with signal 6 on
+       cells that the ECO stage swapped, so no marker count existed.
+     - Moderate
+     - Pin access runs afresh in the check: no marker on R18.
+     - Own router-markers check; R18

@@ -96,3 +96,63 @@ R19. It was built from R19's placement in a build folder of its own
 fabric_clk's mean arrival fell by 36.5 ps, and the repair reached its
 30 ps setup margin (R19: +7.7 ps, TNS -223.9 ns before the repair against
 -64.5 ns here).
+
+5. Route, ECO and sign-off of R19
+=================================
+
+Detailed route (55 minutes at four threads) ended with no antenna
+violation. The ECO stage's first extraction read setup +7.8 ps at SS and
+hold +2.5 ps at FF; its threshold swaps made 232 changes::
+
+    [INFO FLW-0996] vt: 232 swaps chosen; setup 12.4 ps at the slow corner, hold 3.6 ps at the fast
+
+Sign-off ran on the finished database by the command that ``make
+signoff-run`` gives (``signoff run signoff/montuno_gce.toml --out
+build/signoff_full -j 6 --record``), with the own checks beside it. It was
+started that way because a ``make signoff`` begun first, in a checkout
+already at the next commit (R20's tree change), started the tree stage
+again and was stopped at once; the stage folder's tree-stage files were
+removed by that start, and the finished database was not touched.
+
+Sign-off gave ``SIGNOFF FAIL``, 26 passed, and every timing figure met its
+limit. ``slack`` failed only on three pending rows under which nothing
+failed any more (setup at SS, hold at FF in both modes), which were then
+removed; ``goals`` stayed open on two of five::
+
+    OPEN  goals        3 of 5 items passed
+          fail setup_slack_func_SS_ns: 0.012384 (at least 0.0455)
+          fail hold_slack_ns: 0.003606 (at least 0.005)
+
+==================================  ==============  ==============  ==============
+Figure                              R16             R18             R19
+==================================  ==============  ==============  ==============
+Setup, func, SS / TT / FF           +18.8 / +172.0  -7.6 / +99.0    +12.4 / +124.6
+                                    / +230.9 ps     / +149.2 ps     / +185.7 ps
+Hold, SS / TT / FF                  +10.5 / +11.4   +8.1 / +2.9     +18.6 / +10.4
+                                    / +0.24 ps      / -4.7 ps       / +3.6 ps
+Setup, shift, SS                    n/a             +601 ps         +601.9 ps
+core_clk insertion at SS            438 to 573 ps   255 to 318 ps   252 to 328 ps
+Balanced skew at SS (SRAMs in)      180.5 ps        62.3 ps         76.0 ps
+Clock power at the workload         7.77 mW         5.44 mW         5.41 mW
+Power at the workload               101.8 mW        99.2 mW         99.2 mW
+Hold buffers                        3,227           1,500           946
+Cells placed                        47,515          44,485          44,097
+IR drop, own (VDD / VSS)            n/a             2.33 / 2.22%    2.33 / 2.23%
+SLVT share                          7.0%            6.2%            6.5%
+==================================  ==============  ==============  ==============
+
+The worst setup path at SS runs from ``scan_en`` to the test enable of a
+DC gate copy, ``u_xbuf.u_lane_gate.u_icg_382/SE``; the worst hold path at
+FF from ``u_xbuf.g_bank[3].addr_q[2]`` to the address of SRAM
+``u_xbuf.u_bank_a3.u_ram``, an estimate on the SRAM's typical-only view.
+Hold at TT is +10.4 ps (R18: +2.9 ps).
+
+Own checks on R19's database: xsim, check-stack, scan-shift (8,273
+flip-flops in 9 chains), clock-tree at SS, TT and FF (balanced skew
+76.0 ps at SS, limit 80; SRAM clock pins at most 38.8, 27.6 and 22.0 ps of
+slew), hold-buffers (946: scan 304, functional 548, functional and scan
+25, SRAM 69), ir-report (2.33% and 2.23%), vt-share (6.5%) and
+check-floorplan passed. The views were built again for the new tree
+(``make do-views``) and ``make views-check`` passed at every corner
+(at FF, for example, model less flat between -8.49 ps at input setup of
+``ahb_hwdata[4]`` and -1.00 ps). The layout picture is ``img/routed_r19.png``.

@@ -10,24 +10,30 @@ block is placed flat on a seven-metal ASAP7 stack (M1 to M7) at 1.1 GHz.
 
 **Release 1.1** is in progress. The working flow builds the planned clock
 tree of the specification (section 9.4) in place of the flow's tree
-builder. Its first routed build, run R18 (commit c67938f), is **not signed
-off**: sign-off gave `SIGNOFF FAIL` on setup at SS (-7.6 ps) and hold at FF
-(-4.7 ps), and the misses stand in `signoff/pending`. The table below
-compares it with release 1.0.1.
+builder. Its second routed build, run R19 (commit 11269a8), meets every
+limit of the requirements in sign-off, setup and hold at every corner
+included; two release targets stay open in `signoff/pending` (setup at SS
++12.4 ps against +45.5 ps, hold at FF +3.6 ps against +5 ps), so it is not
+yet released. The third attempt, R20 (commit e7fbe8d, a shorter
+fabric_clk tree), reached +29.7 ps of setup at global route and is not yet
+routed. The table compares R19 with release 1.0.1.
 
-| Figure | Release 1.0.1 (R16) | Release 1.1 candidate (R18) | Target |
+| Figure | Release 1.0.1 (R16) | Release 1.1 candidate (R19) | Target |
 |---|---|---|---|
-| Setup, func, SS | +18.8 ps | -7.6 ps (`scan_en` to gate-copy test enables) | at least +45.5 ps |
-| Hold, SS / TT / FF | +10.5 / +11.4 / +0.24 ps | +8.1 / +2.9 / -4.7 ps | at least +5 ps |
-| core_clk insertion at SS | 438 to 573 ps (SRAM pins to 618.6 ps) | 255 to 318 ps | at most 380 ps |
-| core_clk skew at SS, balanced sinks | 180.5 ps (135 ps at registers) | 62.3 ps | at most 80 ps |
-| Clock power at the workload | 7.77 mW | 5.44 mW (30% lower) | 20% lower |
-| Hold buffers | 3,227 | 1,500 | at most 1,600 |
+| Setup, func, SS | +18.8 ps | +12.4 ps (`scan_en` to a gate copy's test enable) | at least +45.5 ps |
+| Hold, SS / TT / FF | +10.5 / +11.4 / +0.24 ps | +18.6 / +10.4 / +3.6 ps | at least +5 ps |
+| core_clk insertion at SS | 438 to 573 ps (SRAM pins to 618.6 ps) | 252 to 328 ps | at most 380 ps |
+| core_clk skew at SS, balanced sinks | 180.5 ps (135 ps at registers) | 76.0 ps | at most 80 ps |
+| Clock power at the workload | 7.77 mW | 5.41 mW (30% lower) | 20% lower |
+| Hold buffers | 3,227 | 946 | at most 1,600 |
 | SRAM clock pins | two ECO buffers, at most 30.1 ps of slew | in the tree, at most 38.8 ps at SS | at most 60 ps |
-| Router markers, loaded afresh | 452 (all on the old tree's spacing rule) | not measured (router crash) | none |
+| Router markers, loaded afresh | 452 (all on the old tree's spacing rule) | none on R18; R19 in the record | none |
 
-Each R18 figure is from sign-off or the own checks on R18's finished
-database (`runs/R18.rst`), each R16 figure from R16's closing run.
+Each R19 figure is from sign-off or the own checks on R19's finished
+database (`runs/R19.rst`), each R16 figure from R16's closing run. R19 was
+built at `NUM_CORES=4`, the flow's default.
+
+![Routed layout of R19](runs/img/routed_r19.png)
 
 **Release 1.0.1** is commit 721ac61 (run R16) and stays the signed-off
 release (`SIGNOFF PASS`). It is release 1.0's database with one clock ECO
@@ -107,23 +113,25 @@ by moving or buffering far clock pins, and the hold miss at FF that R14's
 route left (-0.4 ps; -1.3 ps in R15 before the ECO) by swapping the
 capture's tree buffers to SLVT.
 
-Open for release 1.1 (R18, `signoff/pending`):
+Open for release 1.1 (R19, `signoff/pending`):
 
-- Setup at SS is -7.6 ps on 7 endpoints, all from `scan_en` to the test
-  enables of gate copies and scan flip-flops of the tile input, against
-  the target of +45.5 ps.
-- Hold at FF is -4.7 ps on 5 endpoints, worst `scan_in[5]` to the scan
-  input of `u_engine.g_kernel[0].u_multiply.e9_im[44]`, against +5 ps.
+- Setup at SS is +12.4 ps against the target of +45.5 ps. The worst paths
+  run from `scan_en` to the test enables of DC gate copies and scan
+  flip-flops, which count from 300 ps after fabric_clk's mean arrival.
+  R20 shortens fabric_clk's tree (36.5 ps earlier on estimated wires) and
+  reached +29.7 ps at global route; it is the third attempt.
+- Hold at FF is +3.6 ps against +5 ps, on a transpose-buffer address into
+  an SRAM (an estimate on the SRAM's typical-only view).
 - Router markers: none on R18's database loaded afresh (`make
   router-markers`, 1,321 s at four threads, pin access run afresh). The
   check first took the access points stored with the route, and the
   router then stopped with signal 6 on the ECO stage's swapped cells. The
   452 markers of releases 1.0 and 1.0.1 all lie on the old tree's
   `CTS_NDR` spacing rule, which the new tree does not use.
-- The timing views of R18 are optimistic by up to 105.5 ps (`make
-  views-check`), because their fit was made on release 1.0.1's tree.
-- R18 is the first of the three attempts that the targets allow; the
-  integration notes still describe release 1.0.1.
+- The integration notes still describe release 1.0.1; R19's clock
+  arrivals are in the views (`build/views/montuno_gce_<corner>_clocks.tcl`)
+  but not yet in the notes. The release run in a clean clone and
+  `signoff run --release` are not done.
 
 Open for release 1.0.1:
 
