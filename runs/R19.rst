@@ -123,6 +123,11 @@ removed; ``goals`` stayed open on two of five::
           fail setup_slack_func_SS_ns: 0.012384 (at least 0.0455)
           fail hold_slack_ns: 0.003606 (at least 0.005)
 
+With those rows removed, ``signoff run signoff/montuno_gce.toml --only
+slack,goals --out build/signoff_slack`` gave ``PASS  slack  36 of 36 items
+passed``; its goals item could not judge the figures that only a whole run
+measures, so the whole run's goals verdict above stands.
+
 ==================================  ==============  ==============  ==============
 Figure                              R16             R18             R19
 ==================================  ==============  ==============  ==============
@@ -152,7 +157,10 @@ flip-flops in 9 chains), clock-tree at SS, TT and FF (balanced skew
 76.0 ps at SS, limit 80; SRAM clock pins at most 38.8, 27.6 and 22.0 ps of
 slew), hold-buffers (946: scan 304, functional 548, functional and scan
 25, SRAM 69), ir-report (2.33% and 2.23%), vt-share (6.5%) and
-check-floorplan passed. The views were built again for the new tree
+check-floorplan passed, and router-markers found no marker on the finished
+database loaded afresh (1,413 s, pin access run afresh). store-paths wrote
+its tables (8 kernel-store paths and 10 SRAM clock pins at each corner).
+The views were built again for the new tree
 (``make do-views``) and ``make views-check`` passed at every corner
 (at FF, for example, model less flat between -8.49 ps at input setup of
 ``ahb_hwdata[4]`` and -1.00 ps). The layout picture is ``img/routed_r19.png``.

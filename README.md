@@ -27,7 +27,7 @@ routed. The table compares R19 with release 1.0.1.
 | Clock power at the workload | 7.77 mW | 5.41 mW (30% lower) | 20% lower |
 | Hold buffers | 3,227 | 946 | at most 1,600 |
 | SRAM clock pins | two ECO buffers, at most 30.1 ps of slew | in the tree, at most 38.8 ps at SS | at most 60 ps |
-| Router markers, loaded afresh | 452 (all on the old tree's spacing rule) | none on R18; R19 in the record | none |
+| Router markers, loaded afresh | 452 (all on the old tree's spacing rule) | none (1,413 s, pin access run afresh) | none |
 
 Each R19 figure is from sign-off or the own checks on R19's finished
 database (`runs/R19.rst`), each R16 figure from R16's closing run. R19 was
@@ -122,8 +122,8 @@ Open for release 1.1 (R19, `signoff/pending`):
   reached +29.7 ps at global route; it is the third attempt.
 - Hold at FF is +3.6 ps against +5 ps, on a transpose-buffer address into
   an SRAM (an estimate on the SRAM's typical-only view).
-- Router markers: none on R18's database loaded afresh (`make
-  router-markers`, 1,321 s at four threads, pin access run afresh). The
+- Router markers: none on R18's or R19's database loaded afresh (`make
+  router-markers`, 1,321 and 1,413 s at four threads, pin access run afresh). The
   check first took the access points stored with the route, and the
   router then stopped with signal 6 on the ECO stage's swapped cells. The
   452 markers of releases 1.0 and 1.0.1 all lie on the old tree's
