@@ -641,14 +641,19 @@ cannot sit at the end of the registers' scan-enable tree, eight buffers
 below the port, where R18 missed the 909 ps bound by 7.6 ps.
 
 Timing repair then runs for setup and hold at SS and FF, with margins of
-30 ps for setup, so that the release target of +45.5 ps at SS is aimed at
-on estimated wires, and 10 ps for hold. Hold repair in the tree stage may
+50 ps for setup, so that the release target of +45.5 ps at SS is aimed at
+on estimated wires with 4.5 ps to spare (with 30 ps, R20's repair stopped at
+the margin itself, +30.0 ps), and 10 ps for hold. Hold repair in the tree stage may
 use the kit's hold buffers (HB1xp67 to HB4xp67), which the flow's
 don't-use list bars elsewhere. After the repair, every input port path
 with less than 20 ps of hold at either corner gets a BUFx2 in front of its
 endpoint, up to four a port, where the endpoint keeps 60 ps of setup: the
 flow, with both corners in one session, read the hold of input port paths
-about 15 ps better than sign-off in R18. The ECO stage's threshold swaps
+about 15 ps better than sign-off in R18. Each SRAM input other than the
+clock with less than 20 ps of hold gets a BUFx2 in front of it in the same
+way, up to two a pin, where the pin keeps 60 ps of setup: in R19 an SRAM
+address read +10.0 ps of hold at FF at global route and +2.5 ps after
+routing, the worst hold of the block. The ECO stage's threshold swaps
 aim at the release targets of +45.5 ps of setup at SS and +5 ps of hold
 at FF.
 

@@ -25,6 +25,9 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # Release 1.1 asks for +45.5 ps of setup at SS.  In R18, with no margin,
 # the tree stage's repair stopped at -4.5 ps on estimated wires and sign-off
-# read +25.0 ps between registers, so the tree and global route stages'
-# repairs aim 30 ps above zero.
-export SETUP_SLACK_MARGIN = 30
+# read +25.0 ps between registers.  With a margin of 30 ps the tree stage of
+# R20 (one fabric_clk trunk node) stopped at +30.0 ps, the margin itself,
+# and global route read +29.7 ps; R19 gained 5.4 ps from global route to the
+# first extraction after routing.  The tree and global route stages' repairs
+# therefore aim 50 ps above zero, the target with 4.5 ps to spare.
+export SETUP_SLACK_MARGIN = 50

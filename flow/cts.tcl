@@ -106,6 +106,44 @@ proc ::pad_port_hold {margin room} {
 }
 
 ::pad_port_hold 20.0 60.0
+
+################################################################################
+# SRAM input hold
+################################################################################
+
+# In R19 the worst hold at FF after routing was an SRAM address
+# (u_xbuf.g_bank[3].addr_q[2] into u_xbuf.u_bank_a3.u_ram): +10.0 ps at
+# global route, +2.5 ps at the ECO stage's first extraction, +3.6 ps at
+# sign-off against the release target of +5 ps.  Each SRAM input other than
+# the clock with less than 20 ps of hold gets a buffer in front of it, up to
+# two a pin, while the pin keeps 60 ps of setup.  The buffers are named
+# hold_sram<N> and count as hold buffers.
+proc ::pad_sram_hold {margin room} {
+    set added 0
+    set left 0
+    foreach inst [get_cells -hierarchical -filter "ref_name == fakeram_256x128"] {
+        foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+            if {[get_property $pin lib_pin_name] eq "clk"} continue
+            for {set round 0} {$round < 2} {incr round} {
+                set paths [find_timing_paths -to $pin -path_delay min -group_path_count 1]
+                if {![llength $paths]} break
+                set slack [get_property [lindex $paths 0] slack]
+                if {$slack >= $margin} break
+                set setup [find_timing_paths -to $pin -path_delay max -group_path_count 1]
+                if {[llength $setup] && [get_property [lindex $setup 0] slack] < $room} {
+                    incr left
+                    break
+                }
+                incr added
+                insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $pin] \
+                    -buffer_name hold_sram$added -net_name hold_sram_net$added
+            }
+        }
+    }
+    utl::info FLW 1222 "$added buffers pad SRAM input paths to $margin ps of hold, $left pins left for lack of setup room"
+}
+
+::pad_sram_hold 20.0 60.0
 detailed_placement
 check_placement -verbose
 
