@@ -325,3 +325,36 @@ judged it (runs R19 and R20).
      - Moderate
      - Pin access runs afresh in the check: no marker on R18.
      - Own router-markers check; R18
+
+Findings of runs R19 and R20
+----------------------------
+
+R19's sign-off and R20's tree stage showed two more causes. Each is listed
+with its fix and the run that judges it (run R21).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C20
+     - SRAM inputs lose more hold in routing than the 10 ps hold margin
+       leaves: an SRAM address read +10.0 ps at FF at global route, +2.5 ps
+       at the ECO stage's first extraction and +3.6 ps at sign-off, against
+       the +5 ps target.
+     - Moderate
+     - SRAM inputs under 20 ps of hold get a buffer in front of them in the
+       tree stage, where the pin keeps 60 ps of setup; those buffers count
+       as hold buffers.
+     - Sign-off ``goals`` (``hold_slack_ns``); ``make hold-buffers``; R21
+   * - C21
+     - The tree stage's setup repair stops once every endpoint meets its
+       margin: with 30 ps, R20 stopped at +30.0 ps, below the +45.5 ps
+       target, with the route's gain of about 5 ps still to come.
+     - Moderate
+     - The tree and global-route repairs aim at 50 ps.
+     - Sign-off ``goals`` (``setup_slack_func_SS_ns``); R21
