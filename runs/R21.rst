@@ -61,3 +61,81 @@ the commit before) gave +30.0 ps after the tree stage's repair, +30.0 ps
 after global route's, hold +10.0 ps at both, 66 hold buffers at global
 route, no overflow. The 50 ps margin was routed on; ``vb`` was routed beside
 it as a fallback.
+
+3. Route, ECO and sign-off
+==========================
+
+Detailed route took 46 minutes at four threads and ended with no
+violation. The ECO stage's first extraction read setup +40.2 ps at SS and
+hold +3.6 ps at FF; its threshold swaps made 8 changes::
+
+    [INFO FLW-0995] vt: setup 40.2 ps at u_tile_in.stage_charge[20]$_SDFF_PN0_/D, 7 cells to SLVT, now 46.7 ps
+    [INFO FLW-0994] vt: hold 3.6 ps at u_sequencer.chain_high_q[1][199]$_DFF_P_/D, no SLVT cell with setup room on its path and no capture tree buffer
+    [INFO FLW-0996] vt: 8 swaps chosen; setup 46.7 ps at the slow corner, hold 3.6 ps at the fast
+
+Sign-off ran in a clean clone of commit eee673e beside the working
+checkout, with this build folder linked in, so that every stage was current
+by content: ``make signoff NUM_CORES=4 SIGNOFF_OUT=build/signoff_rel1
+SIGNOFF_FLAGS=--record``. It gave ``SIGNOFF FAIL``, 27 passed, failed only
+``goals``, on two rows of the pending list::
+
+    FAIL  goals        4 of 6 items passed, 0 s
+          fail pending/setup_slack_func_SS_ns: nothing fails under the pending row montuno_gce:goals:setup_slack_func_SS_ns: remove the row
+          fail hold_slack_ns: 0.00364 (at least 0.005) [open: ...]
+
+The setup row was then removed, and the hold row now names R21's figure
+and cause. Every limit of the requirements is met; of the release targets,
+only hold at FF is missed.
+
+==================================  ==============  ==============  ==============
+Figure                              R16             R19             R21
+==================================  ==============  ==============  ==============
+Setup, func, SS / TT / FF           +18.8 / +172.0  +12.4 / +124.6  +47.3 / +148.6
+                                    / +230.9 ps     / +185.7 ps     / +192.6 ps
+Hold, SS / TT / FF                  +10.5 / +11.4   +18.6 / +10.4   +23.3 / +13.8
+                                    / +0.24 ps      / +3.6 ps       / +3.64 ps
+Setup, shift, SS                    +468.5 ps       +601.9 ps       +601.8 ps
+core_clk insertion at SS            438 to 573 ps   252 to 328 ps   243 to 320 ps
+Balanced skew at SS (SRAMs in)      180.5 ps        76.0 ps         76.5 ps
+Clock power at the workload         7.77 mW         5.41 mW         5.39 mW
+Power at the workload               101.8 mW        99.2 mW         99.2 mW
+Hold buffers                        3,227           946             999
+Cells placed                        47,515          44,097          44,128
+==================================  ==============  ==============  ==============
+
+The worst setup path at SS still starts at ``scan_en`` and ends at a scan
+flip-flop's test enable (``u_tile_in.g_buffer[1].g_slot[7].slot_q[7]``),
+now with +47.3 ps. The worst hold
+path at FF runs from ``u_sequencer.chain_high_q[1][203]`` through one
+inverter to the D input of ``chain_high_q[1][199]``. The two registers sit
+on two copies of the sequencer's chain gate, and their clocks arrive at
+164.4 and 215.1 ps at FF (launch early, capture late), so the hop holds by
++3.64 ps. The data path is one LVT inverter, with no SLVT cell to slow down,
+and swapping the capture branch's own tree buffers to SLVT lost setup
+elsewhere, so the ECO's swaps left it. In a separate OpenROAD session on
+the finished database (the flow's SPEF, both flow corners loaded), the
+worst SRAM input at FF is ``u_kernel.u_store_int.u_ram/addr_in[6]`` with
++5.76 ps, after the SRAM pads of section 1. Hold at TT is +13.8 ps
+(``u_engine.out_point[59]`` to ``u_xbuf.g_word[1].g_point[1].group_q[27]``).
+
+Own checks on R21's database (the same ``make signoff``): xsim,
+check-stack, scan-shift (8,273 flip-flops in 9 chains), clock-tree at SS,
+TT and FF (core_clk insertion 243/291/320 ps at SS, balanced skew 77 ps
+against 80, 277 port-path registers within 24.6 ps of the mean; SRAM clock
+pins at most 38.8, 27.6 and 22.0 ps of slew), hold-buffers (999: scan 305,
+functional 531, functional and scan 24, SRAM 139) and ir-report (2.33% and
+2.21%) passed. The layout picture is ``img/routed_r21.png``.
+
+4. Trials beside the run
+========================
+
+* The 30 ps margin with the SRAM padding (build folder ``vb``) ended the
+  tree stage at +30.0 ps and global route at +30.0 ps, against +40.7 and
+  +33.6 ps with 50 ps. Its route was stopped once the 50 ps build met the
+  setup target after the ECO stage.
+* A hold buffer on R21's routed database (a copy of its ECO database in
+  build folder ``vh``): a BUFx2 before ``chain_high_q[1][199]/D``, placed
+  alone, with the wires of only the two changed nets removed and the
+  incremental global route's guides. The detailed router's first iteration
+  reached 1,179,667 violations at 80% of the block, as in R09, and the
+  trial was stopped.

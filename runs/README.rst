@@ -12,7 +12,7 @@ Montuno-GCE runs
 Each run is listed with the furthest stage it reached. Timing is at the slow
 corner (SS, 0.63 V, 100 C) with 5% OCV and 27 ps of setup uncertainty, ideal
 clocks before the clock tree; hold is at the fast corner. Overflow is from
-the global-route estimate. R08's, R11's, R13's, R14's, R15's, R16's, R18's and R19's figures are sign-off's, on the extracted
+the global-route estimate. R08's, R11's, R13's, R14's, R15's, R16's, R18's, R19's and R21's figures are sign-off's, on the extracted
 layout; R12's are the ECO stage's first extraction; R09's are the ECO stage's own extraction, read back for each
 corner, and R10's are from before the tree step's repair, where it was
 stopped; R17's and R20's are the tree or global-route stage's own, on estimated wires. DRC counts the errors that sign-off judges. Cells count standard cells without
@@ -41,6 +41,7 @@ R17    c67938f      clock tree       -4.5 ps      -221.4 ps   +9.8 ps     n/a   
 R18    c67938f      sign-off (FAIL)  -7.6 ps      -28.7 ps    -4.7 ps     0         0      44,485 cells placed
 R19    11269a8      sign-off (open)  +12.4 ps     0 ps        +3.6 ps     0         0      44,097 cells placed
 R20    e7fbe8d      global route     +29.7 ps     n/a         +10.0 ps    0         n/a    43,908 cells at CTS
+R21    4b1e831      sign-off (open)  +47.3 ps     0 ps        +3.64 ps    0         0      44,128 cells placed
 =====  ===========  ===============  ===========  ==========  ==========  ========  =====  =================
 
 2. Records
@@ -63,6 +64,7 @@ R20    e7fbe8d      global route     +29.7 ps     n/a         +10.0 ps    0     
 * ``R15.rst`` : late captures, own stub buffers, threshold-voltage swaps in the ECO
 * ``R16.rst`` : clock ECO on the kernel stores' SRAM clock pins, fitted timing views (release 1.0.1)
 * ``R19.rst`` : copies' test-enable tree, repair margins, port hold padding; R20's shorter fabric_clk tree
+* ``R21.rst`` : SRAM input hold padding and a 50 ps setup margin, to sign-off
 * ``VIEWS.rst`` : hand-off views of R11 and their read-back
 
 3. Recorded figures

@@ -8,32 +8,44 @@ feed-forward FFT engine runs six passes per tile through two ping-pong sets of
 four 256 x 128 SRAM macros, and two more macros hold the kernel spectra. The
 block is placed flat on a seven-metal ASAP7 stack (M1 to M7) at 1.1 GHz.
 
-**Release 1.1** is in progress. The working flow builds the planned clock
-tree of the specification (section 9.4) in place of the flow's tree
-builder. Its second routed build, run R19 (commit 11269a8), meets every
-limit of the requirements in sign-off, setup and hold at every corner
-included; two release targets stay open in `signoff/pending` (setup at SS
-+12.4 ps against +45.5 ps, hold at FF +3.6 ps against +5 ps), so it is not
-yet released. The third attempt, R20 (commit e7fbe8d, a shorter
-fabric_clk tree), reached +29.7 ps of setup at global route and is not yet
-routed. The table compares R19 with release 1.0.1.
+**Release 1.1** rebuilds the clock structure on the frozen RTL with the
+planned clock tree of the specification (section 9.4), in place of the
+flow's tree builder, with the same outline, pins, keep-out and macro
+placement as release 1.0.1. Its build is run R21 (commit 4b1e831 for every
+stage; sign-off in a clean clone of eee673e). It meets every limit of the
+requirements in sign-off and every release target but one: hold at FF is
++3.64 ps against the release target of +5 ps, missed by all three attempts
+(R18, R19, R21), and it stays in `signoff/pending` with its cause. Sign-off
+of R21 is therefore `SIGNOFF OPEN`, not `SIGNOFF PASS`, and R21 is the best
+routed database of release 1.1. The table compares it with release 1.0.1.
 
-| Figure | Release 1.0.1 (R16) | Release 1.1 candidate (R19) | Target |
+| Figure | Release 1.0.1 (R16) | Release 1.1 (R21) | Target |
 |---|---|---|---|
-| Setup, func, SS | +18.8 ps | +12.4 ps (`scan_en` to a gate copy's test enable) | at least +45.5 ps |
-| Hold, SS / TT / FF | +10.5 / +11.4 / +0.24 ps | +18.6 / +10.4 / +3.6 ps | at least +5 ps |
-| core_clk insertion at SS | 438 to 573 ps (SRAM pins to 618.6 ps) | 252 to 328 ps | at most 380 ps |
-| core_clk skew at SS, balanced sinks | 180.5 ps (135 ps at registers) | 76.0 ps | at most 80 ps |
-| Clock power at the workload | 7.77 mW | 5.41 mW (30% lower) | 20% lower |
-| Hold buffers | 3,227 | 946 | at most 1,600 |
-| SRAM clock pins | two ECO buffers, at most 30.1 ps of slew | in the tree, at most 38.8 ps at SS | at most 60 ps |
-| Router markers, loaded afresh | 452 (all on the old tree's spacing rule) | none (1,413 s, pin access run afresh) | none |
+| Setup, func, SS / TT / FF | +18.8 / +172.0 / +230.9 ps | +47.3 / +148.6 / +192.6 ps | at least +45.5 ps at SS |
+| Hold, SS / TT / FF, both modes | +10.5 / +11.4 / +0.24 ps | +23.3 / +13.8 / +3.64 ps | at least +5 ps (missed at FF) |
+| core_clk insertion at SS | 438 to 573 ps (SRAM pins to 618.6 ps) | 243 to 320 ps | at most 380 ps |
+| core_clk skew at SS, balanced sinks | 180.5 ps (135 ps at registers) | 76.5 ps (sign-off), 77 ps (`make clock-tree`) | at most 80 ps |
+| Clock power at the workload | 7.77 mW | 5.39 mW (31% lower) | 20% lower |
+| Power at the workload | 101.8 mW | 99.2 mW | |
+| Hold buffers | 3,227 | 999 | at most 1,600 |
+| SRAM clock pins | two ECO buffers, at most 30.1 ps of slew | in the tree, at most 38.8 / 27.6 / 22.0 ps at SS / TT / FF | at most 60 ps |
+| Router markers, loaded afresh | 452 (all on the old tree's spacing rule) | none (1,444 s at four threads, pin access run afresh) | none |
+| Cells placed | 47,515 | 44,128 | about 50,000 |
 
-Each R19 figure is from sign-off or the own checks on R19's finished
-database (`runs/R19.rst`), each R16 figure from R16's closing run. R19 was
-built at `NUM_CORES=4`, the flow's default.
+Each R21 figure is from sign-off or the own checks of `make signoff
+NUM_CORES=4` in a clean clone of commit eee673e whose build stages were
+all current by content (`runs/R21.rst`), each R16 figure from R16's closing
+run. The hold miss at FF is a hop inside the sequencer,
+`u_sequencer.chain_high_q[1][203]` to `chain_high_q[1][199]`, between two
+copies of one clock gate whose clocks arrive 48 ps apart at FF; it needs
+nothing from the chip.
 
-![Routed layout of R19](runs/img/routed_r19.png)
+![Routed layout of R21](runs/img/routed_r21.png)
+
+The picture is R21's finished database: the ten SRAM macros (yellow) in two
+rows of walls, the logic between them along the central spine and in the
+southern half, the M7 supply straps and the empty keep-out at the northeast
+corner.
 
 **Release 1.0.1** is commit 721ac61 (run R16) and stays the signed-off
 release (`SIGNOFF PASS`). It is release 1.0's database with one clock ECO
@@ -113,25 +125,20 @@ by moving or buffering far clock pins, and the hold miss at FF that R14's
 route left (-0.4 ps; -1.3 ps in R15 before the ECO) by swapping the
 capture's tree buffers to SLVT.
 
-Open for release 1.1 (R19, `signoff/pending`):
+Open for release 1.1 (R21, `signoff/pending`):
 
-- Setup at SS is +12.4 ps against the target of +45.5 ps. The worst paths
-  run from `scan_en` to the test enables of DC gate copies and scan
-  flip-flops, which count from 300 ps after fabric_clk's mean arrival.
-  R20 shortens fabric_clk's tree (36.5 ps earlier on estimated wires) and
-  reached +29.7 ps at global route; it is the third attempt.
-- Hold at FF is +3.6 ps against +5 ps, on a transpose-buffer address into
-  an SRAM (an estimate on the SRAM's typical-only view).
-- Router markers: none on R18's or R19's database loaded afresh (`make
-  router-markers`, 1,321 and 1,413 s at four threads, pin access run afresh). The
-  check first took the access points stored with the route, and the
-  router then stopped with signal 6 on the ECO stage's swapped cells. The
-  452 markers of releases 1.0 and 1.0.1 all lie on the old tree's
-  `CTS_NDR` spacing rule, which the new tree does not use.
-- The integration notes still describe release 1.0.1; R19's clock
-  arrivals are in the views (`build/views/montuno_gce_<corner>_clocks.tcl`)
-  but not yet in the notes. The release run in a clean clone and
-  `signoff run --release` are not done.
+- Hold at FF is +3.64 ps against the release target of +5 ps, on
+  `u_sequencer.chain_high_q[1][203]` to `chain_high_q[1][199]`, a hop
+  through one inverter between two copies of the sequencer's chain gate
+  whose clocks arrive 48 ps apart at FF. The path has no SLVT cell to
+  slow down, and swapping the capture branch's tree buffers to SLVT cost
+  setup elsewhere. A hold buffer put in on the routed database, with only
+  the changed nets routed again, took the router's first iteration to over
+  a million violations and was stopped. It is the third attempt (R18
+  -4.7 ps, R19 +3.61 ps, R21 +3.64 ps), so the target stays open with
+  R21's figure, and release 1.1 is not signed off.
+- `signoff run --release` needs nothing open, so it cannot pass while the
+  hold row stands.
 
 Open for release 1.0.1:
 
