@@ -65,7 +65,9 @@ route: grt
 # ECO_ROUNDS=3 runs them.  Between the balance and the repair rounds, the vt
 # step chooses threshold-voltage swaps on the extracted block, which change
 # no wire, and the vt_apply step puts them into round 0's database in a
-# session of its own (flow/eco.tcl).
+# session of its own (flow/eco.tcl).  The hold_pad step then buffers the
+# hold paths that the swaps leave under the release target and routes the
+# block again.
 ECO_ROUNDS ?= 0
 ECO_RUN     = $(BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
 ECO_STATUS  = $(FLOW_RESULTS)/5_4_eco.status
@@ -84,6 +86,9 @@ do-eco:
 	test -f $(FLOW_RESULTS)/5_4_eco_vt.swaps
 	rm -f $(ECO_STATUS) $(FLOW_RESULTS)/5_4_eco_vt_scratch.odb
 	ECO_STEP=vt_apply ECO_INPUT=5_4_eco_0.odb ECO_OUTPUT=5_4_eco_0.odb $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_vt_apply
+	test -f $(FLOW_RESULTS)/5_4_eco_0.odb -a -f $(ECO_STATUS)
+	rm -f $(ECO_STATUS)
+	ECO_STEP=hold_pad ECO_INPUT=5_4_eco_0.odb ECO_OUTPUT=5_4_eco_0.odb $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_hold
 	test -f $(FLOW_RESULTS)/5_4_eco_0.odb -a -f $(ECO_STATUS)
 	@round=0; best=0; last=$$(sed -n 's/^worst //p' $(ECO_STATUS)); \
 	while ! grep -q '^clean 1' $(ECO_STATUS) && [ $$round -lt $(ECO_ROUNDS) ]; do \

@@ -294,6 +294,56 @@ if {$step eq "repair"} {
 }
 
 ################################################################################
+# Hold buffers on the routed block
+################################################################################
+
+# A hold path that the threshold swaps leave under the release target of
+# +5 ps at the fast corner gets a BUFx2 in front of its endpoint, where the
+# endpoint keeps 20 ps over the setup target at the slow corner (R21:
+# u_sequencer.chain_high_q[1][203] to chain_high_q[1][199], +3.6 ps, between
+# two gate copies' leaves 48 ps apart at FF, with no SLVT cell on the path
+# and no capture tree buffer whose swap kept setup).  Only the new buffers
+# are placed.  The block is then routed again along the incremental global
+# route, as after the balance: with only the changed nets' wires removed,
+# the router's first iteration on R21 reached 1,179,667 violations at 80%.
+# The buffers are named hold_eco<N> and count as hold buffers.
+if {$step eq "hold_pad"} {
+    set ::setup_target 45.5
+    set ::hold_target  5.0
+    set fast [lindex [sta::scenes] end]
+    set before [cell_places]
+    set added 0
+    set pins {}
+    foreach end [find_timing_paths -path_delay min -scenes $fast -slack_max $::hold_target \
+                     -group_path_count 50 -endpoint_path_count 1 -sort_by_slack] {
+        lappend pins [list [get_full_name [[$end vertex] pin]] [sta::time_sta_ui [$end slack]]]
+    }
+    # The fillers go first, and the global router follows the edits.
+    remove_fillers
+    global_route -start_incremental
+    foreach entry $pins {
+        lassign $entry key slack
+        set pin [sta::find_pin $key]
+        set setup [get_property $pin slack_max]
+        if {$setup < $::setup_target + 20.0} {
+            utl::warn FLW 979 [format "hold %.1f ps at %s left: setup %.1f ps" $slack $key $setup]
+            continue
+        }
+        incr added
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $pin] \
+            -buffer_name hold_eco$added -net_name hold_eco_net$added
+        utl::info FLW 978 [format "hold %.1f ps at %s: buffer hold_eco%d" $slack $key $added]
+    }
+    utl::info FLW 977 "$added hold buffers added on the routed block"
+    if {$added > 0} {
+        utl::info FLW 981 "[legalize $before] cells new, resized or moved by the ECO"
+        route_again "ECO hold_pad"
+    } else {
+        global_route -end_incremental -allow_congestion
+    }
+}
+
+################################################################################
 # Threshold-voltage swaps
 ################################################################################
 

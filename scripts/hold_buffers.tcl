@@ -21,9 +21,9 @@ set report [setting HOLD_BUFFERS_REPORT $project_dir/build/checks/hold_buffers/[
 # Release target for the whole block, every load class together
 set total_limit 1600
 # Repair names its buffers hold<N>; the tree stage pads input port paths
-# and SRAM inputs with buffers named hold_port<N> and hold_sram<N>, which
-# count as well.
-set hold_name {^hold(_port|_sram)?[0-9]+$}
+# and SRAM inputs with buffers named hold_port<N> and hold_sram<N>, and the
+# ECO stage its last hold paths with hold_eco<N>, which count as well.
+set hold_name {^hold(_port|_sram|_eco)?[0-9]+$}
 
 if {![file exists $odb]} { fail "$odb not found" }
 if {[catch {read_db $odb} message]} { fail "$odb not readable ($message)" }
