@@ -326,11 +326,11 @@ judged it (runs R19 and R20).
      - Pin access runs afresh in the check: no marker on R18.
      - Own router-markers check; R18
 
-Findings of runs R19 and R20
-----------------------------
+Findings of runs R19 to R21
+---------------------------
 
-R19's sign-off and R20's tree stage showed two more causes. Each is listed
-with its fix and the run that judges it (run R21).
+R19's sign-off, R20's tree stage and R21's ECO stage showed three more
+causes. Each is listed with its fix and the run that judges it (run R21).
 
 .. list-table::
    :header-rows: 1
@@ -358,3 +358,12 @@ with its fix and the run that judges it (run R21).
      - Moderate
      - The tree and global-route repairs aim at 50 ps.
      - Sign-off ``goals`` (``setup_slack_func_SS_ns``); R21
+   * - C22
+     - A hold hop between the leaves of two copies of one clock gate,
+       48 ps apart at FF, with one LVT inverter as its data path, held by
+       +3.6 ps, and neither threshold swap could raise it without losing
+       setup elsewhere.
+     - Moderate
+     - The ECO stage's last step puts a buffer before each endpoint still
+       under +5 ps and routes the block again.
+     - Sign-off ``goals`` (``hold_slack_ns``); R21

@@ -11,24 +11,26 @@ Montuno-GCE integration notes
 
 Montuno-GCE is one flat hard block for the chip's seven-metal ASAP7 stack. It
 uses M1 to M7 for signals and supplies and has no shape on M8, M9, V7 or V8.
-Unless a figure names another run, it is from run R11. The delivered
-database is that of release 1.0.1 (run R16): release 1.0's database (R15)
-with one clock ECO, a ``BUFx12`` at each of the two kernel-store SRAM clock
-pins (section 4.1), and timing views fitted to the block (section 7). R15
-differs from R11 as follows: the mean clock arrival of
-core_clk at its registers is 475.5 ps at SS, 348.7 ps at TT and 278.1 ps at
-FF, and that of fabric_clk 200.3, 149.5 and 122.3 ps; the port registers
-lie within 40.3 ps of the mean at SS; the clock slew at the register clock
-pins is at most 49.1 ps at TT; the IR drop is 2.75% on VDD and 2.64% on VSS
-at 101.8 mW; the scan chains keep their ports and lengths and are ordered
-by clock leaf; every port has its buffer, ``scan_in[6]`` and ``scan_in[7]``
-included; and 12 engine registers and one sequencer register have a clock
-buffer of their own. The ECO changes none of these figures. R15 and R16
-are both signed off (section 9).
-Figures that rest on the SRAM's typical-only model are estimates and are
-marked as such (section 9).
+The delivered database is that of release 1.1, run R21, and a figure is
+from R21 unless it names another run. Release 1.1 keeps the outline, pins,
+keep-out, macro placement and supply pins of release 1.0.1 (run R16). The
+figures of these that were measured on run R11 still hold and are marked
+with that run. The clock trees of release 1.1 are new. They are built by
+the project's tree script as the Montuno-GCE design specification describes
+(section 9.4), and the standard cells were placed again. The ten SRAM
+clock pins are leaves of the ``core_clk`` tree, and release 1.0.1's clock
+ECO, a ``BUFx12`` at each of the two kernel-store clock pins, is gone.
+The ECO stage of R21 ends with one hold buffer before
+``u_sequencer.chain_high_q[1][199]`` and a new route of the block. The
+delivered database is the one after that step (commit fa6787d). Unless a
+figure says so, the figures of these notes were measured on R21's database
+before the step (sign-off of commit eee673e), and the step moved them by a
+few picoseconds at most. Section 9 gives the sign-off figures of the
+delivered database. Figures that rest
+on the SRAM's typical-only model are estimates and are marked as such
+(section 9).
 
-The outline and contents of the block are listed below (R11).
+The outline and contents of the block are listed below (R21).
 
 ====================  ==================================================================
 Item                  Value
@@ -36,12 +38,15 @@ Item                  Value
 Die                   212.112 x 194.400 um (41,235 um2), origin at the southwest corner
 Core                  207.792 x 190.080 um, 2.16 um inside the die on every side
 Macros                ten ``fakeram_256x128`` of 16.720 x 84.000 um
-Standard cells        52,266 (7,415.3 um2), with 8,406 taps and 93,512 fill cells
-Utilization           55.0% of the core (cells, taps and macros)
+Standard cells        44,128 placed (6,843.7 um2), with 8,406 taps and 91,760 fill cells
+Utilization           53.5% of the core (cells, taps and macros)
 Metal stack           M1 to M7, no shape above M7 in the GDS
 Keep-out              20 x 20 um at the northeast corner of the die
 Supplies              VDD and VSS, 0.7 V nominal
 ====================  ==================================================================
+
+The cell count, cell area and utilization are sign-off's, and the taps and
+fill cells were counted on the finished database.
 
 Eight transpose-buffer macros stand in two columns on each side of the
 central logic spine, one macro of each column at the south edge of the core
@@ -59,11 +64,14 @@ the abstract view leaves it free of obstructions for the chip to place the
 monitor in it. With no metal above M7 on the chip, the monitor's signals and
 supply must reach it across the north or east edge of the keep-out, from
 outside the block. The block's M7 straps below the keep-out end at y
-169.3 um (VSS) and 169.7 um (VDD).
+169.3 um (VSS) and 169.7 um (VDD) in R11, and the grid is unchanged in R21.
+The abstract of R21 has no obstruction in the keep-out on any of its
+layers, as its read-back found (section 7).
 
 In R11's GDS the keep-out holds only the die boundary and one rectangle of
 exactly its size on GDS layer 26/0, which is not a layer of the kit's layer
-table. Chip assembly removes that rectangle if the chip's checks reject an
+table. The stack check of R21 finds one shape on GDS layer 26 as well.
+Chip assembly removes that rectangle if the chip's checks reject an
 unknown layer.
 
 2. Pins
@@ -74,7 +82,10 @@ has one rectangular pin on the die boundary, 0.24 um deep, placed on
 the edge that the Montuno-GCE interface specification (section 2) assigns to
 it. The bits of a bus ascend along the edge, from south to north on the west
 and east edges and from west to east on the south edge. The north edge
-carries supply pins only (section 3).
+carries supply pins only (section 3). The pin figures of this section were
+measured on R11's database. Release 1.1 keeps the pins, and the read-back
+of R21's abstract finds 109 pins on the south edge on M3 and 83 on each of
+the east and west edges on M4.
 
 The pin geometry of each edge is given below (R11).
 
@@ -146,9 +157,9 @@ Ports                Pins  Pin centres, x (um)
 ``ahb_hrdata``       32    117.801 to 140.121
 ===================  ====  ===========================
 
-Every port has a buffer inside the block, except ``scan_in[6]`` and
-``scan_in[7]`` in R11, which reach their chains' first flip-flops directly
-(section 9). The budgets of section 5 assume a ``BUFx2_ASAP7_75t_L`` driving
+Every port has a buffer inside the block in R21, ``scan_in[6]`` and
+``scan_in[7]`` included, as sign-off's electrical check found. The budgets
+of section 5 assume a ``BUFx2_ASAP7_75t_L`` driving
 each input, the clocks included, and 4 fF on each output.
 
 3. Supplies
@@ -167,7 +178,8 @@ The six straps of each net under the keep-out reach the south edge only.
 
 The supply pins are listed below (R11). Each pin is an M7 rectangle of 0.544
 x 1.0 um at the end of its strap, and x gives the west edges of the first and
-last pins.
+last pins. R21 has the same pins, 66 of each net on the north edge and 72 on
+the south edge, in its abstract and in its IR check.
 
 ====  =====  ========  =======  ====  =======================  =======================
 Net   Layer  Width     Pitch    Pins  South edge, x (um)       North edge, x (um)
@@ -184,20 +196,25 @@ um east of each VSS strap.
 
 The block's own static drop must be at most 3% of 0.7 V (21 mV) on each net,
 with ideal supplies at its 138 pin shapes of the net. The sign-off ``ir``
-check of R11 gave the figures below at the workload's 102.2 mW (146 mA),
-typical corner, with each SRAM counted at 5 mW. They are estimates, because
-the SRAM has a typical-only model and is counted at a fixed power.
+check of R21 gave the figures below at the workload's 99.2 mW (142 mA),
+typical corner, of which 75.8 mW is counted in the ten SRAMs. They are
+estimates, because the SRAM has a typical-only model and its power is
+assumed.
 
 =====  ===============  =============================================  ===============
 Net    Drop             Worst point                                    Left to 3%
 =====  ===============  =============================================  ===============
-VDD    2.67% (18.7 mV)  a register of the engine at (58.8, 109.9) um   0.33% (2.3 mV)
-VSS    2.42% (16.9 mV)  an SRAM clock buffer at (59.5, 85.9) um        0.58% (4.1 mV)
+VDD    2.35% (16.5 mV)  a leaf clock buffer at (58.8, 123.4) um        0.65% (4.5 mV)
+VSS    2.24% (15.7 mV)  an engine clock-gate copy at (58.8, 117.2) um  0.76% (5.3 mV)
 =====  ===============  =============================================  ===============
 
+The project's own IR check of R21 counts the standard cells at the
+workload's toggles and each SRAM at 5 mW, 72.7 mW in all. It finds its
+worst points at the same two cells, with 2.33% on VDD and 2.21% on VSS.
+
 A drop in the chip grid at the strap ends adds to the block's own drop. If
-the chip holds the block to the same 3% in all, its grid may drop at most 2.3
-mV on VDD and 4.1 mV on VSS at the pins. The average current is about 1.1 mA
+the chip holds the block to the same 3% in all, its grid may drop at most 4.5
+mV on VDD and 5.3 mV on VSS at the pins. The average current is about 1.0 mA
 per pin shape.
 
 4. Clocks, resets and modes
@@ -207,7 +224,12 @@ per pin shape.
 ----------
 
 The two clocks are asynchronous and have no common period. Each has one tree
-from its pin on the south edge, built from LVT ``BUFx12`` buffers.
+from its pin on the south edge, built from buffers (``BUFx2`` to ``BUFx24``)
+and copies of the design's clock gates by the project's tree script
+(Montuno-GCE design specification, section 9.4). In R21 each ``core_clk``
+sink lies seven cells below the clock pin and each ``fabric_clk`` sink five,
+and the ``core_clk`` tree holds 262 clock-gate copies. The clock trees take
+5.39 mW of the workload's 99.2 mW at TT.
 
 ==============  =========  ==========  ==============================================
 Clock           Period     Frequency   Sinks
@@ -218,37 +240,37 @@ Clock           Period     Frequency   Sinks
 
 The port budgets of section 5 count from each clock's mean arrival at the
 block's registers, with the SRAM clock pins left out. The table gives that
-mean for R11 at each corner from two measurements. The first is sign-off's
-clock figure, on its own extraction. The second is a separate OpenROAD
-session on the finished database and the flow's SPEF, with the corner's LVT,
+mean for R21 at each corner from two measurements. The first is sign-off's
+clock figure, on its own extraction. The second is the project's clock-tree
+check on the finished database and the flow's SPEF, with the corner's LVT,
 SLVT and SRAM Liberty, the functional constraints and propagated clocks. The
-two agree to 0.1 ps. The range of clock pins is from the separate session
+two agree to 0.1 ps. The range of clock pins is from the clock-tree check
 (rising edge, SRAM pins included), and the farthest port register is from
 sign-off's clock check.
 
 ==============  ======  ========  ========  ==================  ==================
 Clock           Corner  Mean,     Mean,     Clock pins,         Port register
-                        sign-off  session   earliest to latest  farthest from mean
+                        sign-off  check     earliest to latest  farthest from mean
 ==============  ======  ========  ========  ==================  ==================
-``core_clk``    SS      484.9 ps  484.9 ps  419.6 to 734.2 ps   49.7 ps
-``core_clk``    TT      355.5 ps  355.5 ps  305.6 to 551.1 ps   44.9 ps
-``core_clk``    FF      283.4 ps  283.4 ps  242.0 to 449.8 ps   42.6 ps
-``fabric_clk``  SS      207.7 ps  207.7 ps  169.6 to 248.2 ps   25.8 ps
-``fabric_clk``  TT      159.3 ps  159.3 ps  126.4 to 193.5 ps   23.9 ps
-``fabric_clk``  FF      132.7 ps  132.7 ps  102.4 to 163.4 ps   22.9 ps
+``core_clk``    SS      291.0 ps  291.0 ps  243.5 to 320.0 ps   24.6 ps
+``core_clk``    TT      223.8 ps  223.8 ps  187.5 to 246.9 ps   19.0 ps
+``core_clk``    FF      185.6 ps  185.6 ps  155.1 to 209.7 ps   18.9 ps
+``fabric_clk``  SS      184.6 ps  184.6 ps  175.0 to 212.6 ps   28.0 ps
+``fabric_clk``  TT      141.4 ps  141.4 ps  133.3 to 171.0 ps   29.6 ps
+``fabric_clk``  FF      116.5 ps  116.5 ps  109.1 to 146.1 ps   29.6 ps
 ==============  ======  ========  ========  ==================  ==================
 
-The latest ``core_clk`` pin is the clock of a kernel store SRAM. In
-release 1.0.1 each kernel store has a ``BUFx12`` of its own, 2.7 um from its
-clock pin, behind the kernel stores' clock gate. Their clock pins see at
-most 29.1 ps of transition at SS and 20.9 ps at TT (264.2 and 231.8 ps in
-release 1.0), and they are clocked 37 to 42 ps earlier than in release 1.0
-(657 ps late arrival at SS, R16). All ten SRAM clock pins are within 60 ps
-of slew at every corner. The port
-registers must lie within 5% of the period of the mean (45.45 ps at
-``core_clk``, 100 ps at ``fabric_clk``). One register is over at SS, the
-reset synchronizer's output register, and it stands in the pending list
-(section 9).
+Each SRAM clock pin is a leaf of its own on a branch of its class, and no
+clock ECO is made in release 1.1. At SS the ten SRAM clock pins are clocked
+at 286.5 to 312.9 ps, inside the registers' range, and they see at most 38.8
+ps of transition at SS, 27.6 ps at TT and 22.0 ps at FF. The latest
+``core_clk`` pin at SS is a transpose-buffer lane register
+(``u_xbuf.g_lane[0].word_q[67]``, 320.0 ps), and the 7,974 ``core_clk``
+clock pins span 76.5 ps. The register clock pins see at most 40.2 ps of
+transition at TT (sign-off), and each clock pin of both trees stays within
+60 ps at every corner. The port registers must lie within 5% of the period
+of the mean (45.45 ps at ``core_clk``, 100 ps at ``fabric_clk``), and in R21
+none is over at any corner.
 
 4.2 Resets
 ----------
@@ -276,8 +298,8 @@ Reset             Domain      Behaviour                                         
 ================  ==========  ===================================================  ================
 
 ``core_rst_n`` is bounded to one core period from its pin to the
-synchronizer's first stage and has no hold check (setup margin 863.1 ps at
-SS, R11). ``ahb_hresetn`` has the AHB budget of section 5.
+synchronizer's first stage and has no hold check (setup margin 862.4 ps at
+SS, R21). ``ahb_hresetn`` has the AHB budget of section 5.
 
 4.3 Power-up order
 ------------------
@@ -346,48 +368,58 @@ mode every data and scan port has a budget of 2.0 ns at the 10 ns clocks.
 5.2 Margins
 -----------
 
-All budgets are met in R11. The worst slack of each port group in the
-functional mode is given below, from the separate session of 4.1. Sign-off's
-timing of R11 gives the same figures to 0.1 ps for every path it records
-(its output paths and each endpoint's worst path).
+All budgets are met in R21. The worst slack of each port group in the
+functional mode is given below. The figures are from the read-back's flat
+timing of R21 with ideal data inputs (section 7), under the sign-off
+derates, SPEF and functional constraints. The ``scan_en`` and
+``core_rst_n`` rows are sign-off's, from each endpoint's worst path, since
+the flat timing gives one setup figure for ``scan_en`` over both clocks.
+The flat timing, with no driving cell on the clock pins, reads ``scan_en``
+into core_clk 25.2 ps better at SS than sign-off.
 
 =========================  =======  =======  =======  =======  =======  =======
 Ports                      Setup    Setup    Setup    Hold     Hold     Hold
                            SS (ps)  TT (ps)  FF (ps)  SS (ps)  TT (ps)  FF (ps)
 =========================  =======  =======  =======  =======  =======  =======
-``tile_*`` inputs          82.8     196.2    250.6    47.2     21.7     0.8
-``tile_ready``             92.4     174.9    226.1    132.7    93.1     76.4
-``pot_*`` outputs          158.4    243.5    298.4    92.6     58.4     44.3
-``pot_ready``              34.5     176.9    252.3    66.9     39.7     15.6
-``ahb_*`` inputs           418.4    577.4    671.9    52.7     35.3     20.9
-``ahb_hresetn``            528.7    674.3    751.3    44.6     26.0     13.5
-``ahb_*`` outputs          410.1    591.8    696.8    122.6    81.3     58.6
-``scan_in[0:7]``           333.8    404.1    425.5    14.6     17.0     4.5
-``scan_out[0:7]``          352.9    407.0    445.1    121.8    77.1     57.2
-``scan_in[8]``             1,538.0  1,576.6  1,597.7  32.6     18.4     10.6
-``scan_out[8]``            1,402.5  1,464.9  1,501.2  215.4    163.4    134.6
-``scan_en``, fabric_clk    1,197.6  1,308.1  1,367.1  143.6    115.8    97.9
-``scan_en``, core_clk      38.4     158.0    214.2    .        .        .
-``core_rst_n``             863.1    876.9    883.8    .        .        .
+``tile_*`` inputs          153.0    231.8    275.2    36.3     17.6     10.3
+``tile_ready``             177.9    240.2    273.4    107.2    72.9     49.6
+``pot_*`` outputs          212.7    280.0    315.5    85.0     61.1     43.6
+``pot_ready``              78.6     191.6    253.9    62.7     37.0     25.0
+``ahb_*`` inputs           522.0    654.9    734.8    44.9     34.9     24.8
+``ahb_hresetn``            447.3    624.4    705.3    63.9     30.8     11.3
+``ahb_*`` outputs          357.7    559.5    673.2    131.2    98.9     79.5
+``scan_in[0:7]``           328.9    405.9    448.6    23.1     18.1     8.0
+``scan_out[0:7]``          322.2    389.9    426.7    156.2    110.0    79.8
+``scan_in[8]``             1,466.6  1,539.8  1,578.4  79.5     42.8     23.8
+``scan_out[8]``            1,413.2  1,476.0  1,513.1  213.9    157.1    124.8
+``scan_en``, fabric_clk    1,210.4  1,311.1  1,364.9  145.2    116.4    91.7
+``scan_en``, core_clk      47.3     148.6    192.6    .        .        .
+``core_rst_n``             862.4    876.0    883.3    .        .        .
 =========================  =======  =======  =======  =======  =======  =======
 
-The hold margin of ``tile_last`` at FF is 0.8 ps, and the chip path into the
-tile input must not be faster than the budget's minimum of 0. The ``scan_en``
-paths into core_clk at TT and FF end at SRAM chip enables and are estimates
-(section 9). The worst
-output setup paths of ``tile_ready`` and ``pot_valid`` start at the reset
-synchronizer's output register, which is the late port register of 4.1.
+Sign-off drives each input and clock pin through a ``BUFx2``, as section 2
+assumes. On the paths it records (each output and each endpoint's worst
+path), it gives the same output figures to 0.01 ps and input hold margins
+no smaller than those of the table. Its input setup margins are 4.0 to 52.7
+ps smaller, the most at SS, where the ``ahb_*`` inputs have 469.3 ps and
+``pot_ready`` 64.8 ps.
+
+The smallest hold margins at FF are those of ``scan_in[6]`` (8.0 ps),
+``tile_last`` (10.3 ps) and ``ahb_hresetn`` (11.3 ps), and the chip paths
+into these inputs must not be faster than the budget's minimum of 0. The
+``scan_en`` paths into core_clk at TT and FF end at SRAM chip enables and
+are estimates (section 9). The worst output setup paths of ``tile_ready``
+and ``pot_valid`` start at the reset synchronizer's output register.
 
 6. Test
 =======
 
 Full scan uses ASAP7 SDFH mux-D flip-flops, stitched by placement into nine
 chains, none crossing a clock domain. Every one of the 8,273 registers is on
-a chain. The chains below were counted on R11's finished database by
-following each chain from its ``scan_in`` through the scan input and QN
-output of every flip-flop to its ``scan_out``, and they match the
-stitching's report and the scan-shift check of R11 on the placed database,
-which passed on all nine.
+a chain. The chains below were traced on R21's finished database from each
+``scan_in`` through the scan input and QN output of every flip-flop to its
+``scan_out``. The scan-shift check of R21 then shifted a pattern through
+each chain of the routed netlist in simulation and passed on all nine.
 
 =======  ============  ===========  =====================
 Chain    Clock         Flip-flops   ``scan_out`` polarity
@@ -404,22 +436,28 @@ Chain    Clock         Flip-flops   ``scan_out`` polarity
 =======  ============  ===========  =====================
 
 Each SDFH flip-flop shifts out on QN and so inverts, and the polarity at
-``scan_out`` follows from the chain length. ``scan_en`` reaches about 8,300
-pins through its own buffer tree, which is split by place so that no net
-drives more than 20 scan-enable pins (514 buffers on 185 nets in R11).
-Capture cycles, with ``scan_en`` low, are
-timed by the functional constraints.
+``scan_out`` follows from the chain length. ``scan_en`` reaches 8,535 pins
+in R21, the scan enables of the 8,273 flip-flops and the test enables of the
+262 clock-gate copies. The flip-flops' scan enables are driven through a
+buffer tree that is split by place, so that no net drives more than 20
+scan-enable pins (514 buffers, counted on R21's finished database). The
+gate copies' test enables have a tree of their own from the input buffer
+of ``scan_en`` (57 leaves and 10 branches in R21). Capture cycles, with
+``scan_en`` low, are timed by the functional constraints.
 
-The next run reorders the flip-flops inside each chain after the clock tree.
-Chain membership, ports, lengths and polarities stay as listed, and only the
-order of the bits within a chain changes. Scan patterns are therefore
-generated from that run's netlist.
+The flip-flops within each chain are ordered by clock leaf once the tree is
+built. Chain membership, ports, lengths and polarities are as listed, and
+only the order of the bits within a chain differs from release 1.0.1,
+because the leaves are new. Scan patterns are therefore generated from
+R21's netlist. Scan hops between leaves are repaired for hold, and 305 of
+R21's 999 hold buffers serve scan inputs alone (hold-buffer check).
 
 7. Hand-off views
 =================
 
-``make views`` writes the views into ``build/views`` from the ECO's finished
-database (``build/flow/clock_eco``), and rebuilds them whenever that database or the constraints change.
+``make views`` writes the views into ``build/views`` from the finished
+database (``build/flow/base``), and rebuilds them whenever that database or
+the constraints change.
 The Liberty views and the SPEF are written one corner per OpenROAD session.
 
 ==================================  ===============================================================
@@ -447,7 +485,11 @@ ASAP7 has one set of extraction rules, so the three SPEF files carry the
 same wires. Both SDC files source the sign-off installation's clock-arrival
 helper to place the budgets at the mean arrival, and they can be read only
 where that helper is installed. The clock files give the same arrivals as
-numbers, for a chip flow without it.
+numbers, for a chip flow without it. R21's clock files give a mean
+``core_clk`` arrival of 278.6 ps at SS, 215.2 ps at TT and 179.4 ps at FF,
+and 172.5, 133.0 and 110.4 ps for ``fabric_clk``. These are smaller than
+the sign-off figures of section 4.1, since the views have no driving cell
+on the clock pins.
 
 Each model is fitted to the block. In the same session, the block's ports
 are timed flat with the sign-off derates, SPEF and constraints, once with
@@ -461,23 +503,26 @@ The read-back (``make views-check``) times the block in a wrapper with each
 model under the port budgets of the functional constraints and compares it
 port by port with the block timed flat at SS, TT and FF. It fails where a
 model is more than 2 ps optimistic at any port. The table gives the worst
-pessimism of R16's views (model slack less flat slack, in ps). No port of
-any model is optimistic.
+pessimism of R21's views (model slack less flat slack, in ps), the worse of
+ideal and driven inputs. No port of any model is optimistic.
 
 ======  ===========  ==========  ============  ===========
 Corner  Input setup  Input hold  Output setup  Output hold
 ======  ===========  ==========  ============  ===========
-SS      11.1         13.3        1.0           1.0
-TT      11.1         13.4        1.0           1.0
-FF      8.0          13.8        1.0           1.0
+SS      15.2         16.9        1.0           1.0
+TT      13.3         15.6        1.0           1.0
+FF      10.2         16.6        1.0           1.0
 ======  ===========  ==========  ============  ===========
+
+Each input figure of the table is that of ``ahb_hwdata[3]``.
 
 The fit is made at the constraints' 4 fF output load and for inputs driven
 by a ``BUFx2`` or ideal. Each port is compared by its worst path only. The
 ``scan_en`` and ``core_rst_n`` arcs come out as ordinary setup and hold arcs
 against ``core_clk``, whereas the block's constraints bound them by a
-maximum delay with no hold check, so the ``core_rst_n`` setup arc is about
-420 ps pessimistic under a plain input delay.
+maximum delay with no hold check. In R16's views the ``core_rst_n`` setup
+arc was about 420 ps pessimistic under a plain input delay, and that figure
+was not measured again for R21.
 
 8. Metal stack
 ==============
@@ -519,27 +564,29 @@ The ``fakeram_256x128`` macro has one Liberty view, at the typical corner
 delay. The following figures therefore rest on that model and are estimates:
 
 * the timing of every path that meets an SRAM, at every corner, and the
-  SRAM arcs of the timing models
-* the power of 102.2 mW (R11; 101.8 mW in R15), with each SRAM at 5 mW,
-  and the IR drop of section 3.2
+  SRAM arcs of the timing models, among them R21's worst setup paths at TT
+  and FF (``scan_en`` into SRAM chip enables)
+* the power of 99.2 mW (R21), of which 75.8 mW is counted in the ten
+  SRAMs, and the IR drop of section 3.2
 
 The SRAM has no layout in the block's GDS, and the sign-off's DRC and LVS
 take it as its LEF pins.
 
-Sign-off (R11, and R15 alike) does not cover the following:
+Sign-off of R21 does not cover the following:
 
-* DRC. The kit's deck ran on 88 of the die's 440 windows and found no marker
-  in the rules it judges (258 rules in R15). 50,529 markers in R15 (50,679
-  in R11) lie in 16 rules that stock blocks break too, and these are not
-  judged. The other windows were not run.
+* DRC. The kit's deck ran 258 rules on 88 of the die's 440 windows and found
+  no marker in the rules it judges. The 50,681 markers in 16 rules that
+  stock blocks break too are not judged. The other windows were not run.
 * LVS. ASAP7 has no LVS deck. The GDS's metal and vias were traced to the
   cells' pins, and no device was extracted.
 
-Sign-off of R15 (release 1.0) gave SIGNOFF PASS with no open item, and
-so did the sign-off of R16's ECO database (release 1.0.1), frozen against
-release 1.0. Setup is met with 18.8 ps at SS and hold with 0.24 ps at FF
-in both modes (a scan hop inside the block, not an interface path). The
-port registers lie within 40.3 ps of each clock's mean against 45.45 ps.
-The sign-off's pending list (``signoff/pending``) is empty. What the
-sign-off does not cover is listed above. The thin hold margin at FF is a
-figure of the block's own paths and needs nothing from the chip.
+Sign-off of the delivered database ran in a clean clone of commit fa6787d
+(R21 after the hold step). Every limit of the requirements and every
+release target is met. Functional setup is met with +49.7 ps at SS,
++146.7 ps at TT and +190.8 ps at FF, shift setup with +602.0 ps at SS, and
+hold with +22.7, +14.2 and +5.0 ps at SS, TT and FF in both modes. The
+clock network draws 5.39 mW of 99.2 mW at the workload, and the balanced
+skew of ``core_clk`` at SS is 76.1 ps. The worst hold path at FF is a scan
+hop inside the sequencer (``u_sequencer.chain_high_q[1][231]``) and needs
+nothing from the chip. The sign-off's pending list (``signoff/pending``) is
+empty. ``signoff run --release`` on that build gave SIGNOFF PASS, so release 1.1 is signed off. What the sign-off does not cover is listed above.

@@ -655,7 +655,10 @@ way, up to two a pin, where the pin keeps 60 ps of setup: in R19 an SRAM
 address read +10.0 ps of hold at FF at global route and +2.5 ps after
 routing, the worst hold of the block. The ECO stage's threshold swaps
 aim at the release targets of +45.5 ps of setup at SS and +5 ps of hold
-at FF.
+at FF. A hold path that the swaps leave under +5 ps, with 65.5 ps of setup,
+gets a BUFx2 before its endpoint, and the block is then routed again along
+the incremental global route (R21: one hop between two gate copies' leaves
+48 ps apart at FF).
 
 10. Test
 ========

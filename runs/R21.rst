@@ -139,3 +139,86 @@ functional 531, functional and scan 24, SRAM 139) and ir-report (2.33% and
   incremental global route's guides. The detailed router's first iteration
   reached 1,179,667 violations at 80% of the block, as in R09, and the
   trial was stopped.
+
+5. Hold buffer on the routed block
+==================================
+
+The ECO stage gained a last step, ``hold_pad`` (``flow/eco.tcl``, commit
+fa6787d). Each endpoint still under +5 ps of hold at FF after the swaps,
+with at least 65.5 ps of setup at SS, gets a BUFx2 in front of it
+(``hold_eco<N>``). Only the new buffers are placed, and the block is then
+routed again along the incremental global route, as after the balance
+step. On R21's ECO database it buffered the one endpoint::
+
+    [INFO FLW-0978] hold 3.6 ps at u_sequencer.chain_high_q[1][199]$_DFF_P_/D: buffer hold_eco1
+    [INFO FLW-0982] ECO hold_pad: 45555 signal nets routed again
+    [INFO FLW-0990] ECO hold_pad slow: setup WNS 49.7 ps TNS 0.0 ps, hold WNS 25.2 ps
+    [INFO FLW-0990] ECO hold_pad fast: setup WNS 190.0 ps TNS 0.0 ps, hold WNS 5.0 ps
+
+The detailed route took 38 minutes at four threads and ended with no
+violation (450,222 um of wire, 439,563 vias). The new worst hold at FF is a
+scan hop into ``u_sequencer.chain_high_q[1][231]/SI`` with +5.002 ps, in a
+separate OpenROAD session on the step's database and SPEF.
+
+The step ran on a copy of the ECO database in build folder ``vh``, from the
+script that fa6787d commits and on the same input database, at four threads.
+Its database and SPEF were copied into the stage folder, the ECO stage's
+stamp was written from the committed inputs' key, and the finishing stage
+ran again. A first run of the whole stage from the new recipe was stopped
+at the step's route to save its 45 minutes.
+
+6. Sign-off of the release database
+===================================
+
+``make signoff NUM_CORES=4 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`` ran in a
+clean clone of commit fa6787d with this build folder linked in, every stage
+current by content. It gave ``SIGNOFF FAIL``, 27 passed, failed only
+``goals``, on the hold row of the pending list under which nothing failed
+any more::
+
+    FAIL  goals        5 of 6 items passed, 0 s
+          fail pending/hold_slack_ns: nothing fails under the pending row montuno_gce:goals:hold_slack_ns: remove the row
+
+The row was removed, so the pending list is empty, and ``runs/signoff.csv``
+holds this run's figures.
+
+==================================  ==============  ==============  ==============
+Figure                              R16             R21, eee673e    R21, fa6787d
+==================================  ==============  ==============  ==============
+Setup, func, SS / TT / FF           +18.8 / +172.0  +47.3 / +148.6  +49.7 / +146.7
+                                    / +230.9 ps     / +192.6 ps     / +190.8 ps
+Hold, SS / TT / FF                  +10.5 / +11.4   +23.3 / +13.8   +22.7 / +14.2
+                                    / +0.24 ps      / +3.64 ps      / +5.002 ps
+Setup, shift, SS                    +468.5 ps       +601.8 ps       +602.0 ps
+core_clk insertion at SS            438 to 573 ps   243 to 320 ps   243 to 319 ps
+Balanced skew at SS (SRAMs in)      180.5 ps        76.5 ps         76.1 ps
+Clock power at the workload         7.77 mW         5.39 mW         5.39 mW
+Power at the workload               101.8 mW        99.2 mW         99.2 mW
+Hold buffers                        3,227           999             1,000
+Cells placed                        47,515          44,128          44,129
+==================================  ==============  ==============  ==============
+
+The worst hold path at FF is now the scan hop into
+``u_sequencer.chain_high_q[1][231]/SI`` (+5.002 ps); the worst setup path
+at SS runs from ``scan_en`` to the test enable of
+``u_tile_in.g_buffer[0].g_slot[7].slot_q[27]``.
+
+Own checks of the same run: xsim, check-stack, scan-shift, clock-tree at
+SS, TT and FF (core_clk insertion 243/291/319 ps at SS, skew 76 ps, 277
+port-path registers within 25.7 ps of the mean; SRAM clock pins at most
+38.8, 27.6 and 22.0 ps of slew) and hold-buffers (1,000: scan 305,
+functional 532, functional and scan 24, SRAM 139) passed. So did ir-report (2.33% and 2.21%), vt-share (6.5%), check-floorplan and
+router-markers (no marker, 1,211 s, pin access run afresh). The hand-off
+views were being built again when this record was written, and their
+read-back had not run.
+
+``signoff run signoff/montuno_gce.toml --release --out
+build/signoff_release2 -j 8`` then ran in the same clone at commit f94c210
+(the empty pending list and this run's ``runs/signoff.csv``)::
+
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS montuno_gce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release 1.1 is R21's finished database after the hold step. The layout
+picture ``img/routed_r21.png`` is of that database.

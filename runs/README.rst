@@ -41,7 +41,7 @@ R17    c67938f      clock tree       -4.5 ps      -221.4 ps   +9.8 ps     n/a   
 R18    c67938f      sign-off (FAIL)  -7.6 ps      -28.7 ps    -4.7 ps     0         0      44,485 cells placed
 R19    11269a8      sign-off (open)  +12.4 ps     0 ps        +3.6 ps     0         0      44,097 cells placed
 R20    e7fbe8d      global route     +29.7 ps     n/a         +10.0 ps    0         n/a    43,908 cells at CTS
-R21    4b1e831      sign-off (open)  +47.3 ps     0 ps        +3.64 ps    0         0      44,128 cells placed
+R21    fa6787d      sign-off         +49.7 ps     0 ps        +5.0 ps     0         0      44,129 cells placed
 =====  ===========  ===============  ===========  ==========  ==========  ========  =====  =================
 
 2. Records
