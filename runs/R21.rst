@@ -209,8 +209,9 @@ port-path registers within 25.7 ps of the mean; SRAM clock pins at most
 38.8, 27.6 and 22.0 ps of slew) and hold-buffers (1,000: scan 305,
 functional 532, functional and scan 24, SRAM 139) passed. So did ir-report (2.33% and 2.21%), vt-share (6.5%), check-floorplan and
 router-markers (no marker, 1,211 s, pin access run afresh). The hand-off
-views were being built again when this record was written, and their
-read-back had not run.
+views were built again, and views-check passed at SS, TT and FF with no
+port optimistic (at FF, pessimism at most 16.57 ps on input hold, 10.11 ps
+on input setup with driven inputs, 1.00 ps on outputs).
 
 ``signoff run signoff/montuno_gce.toml --release --out
 build/signoff_release2 -j 8`` then ran in the same clone at commit f94c210

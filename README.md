@@ -133,10 +133,10 @@ Open for release 1.1 (R21):
   into the stage folder with the stage's stamp written from its inputs'
   key (`runs/R21.rst`, section 5). The stage has not yet run end to end
   from its own recipe.
-- The hand-off views of the release database were being built again by
-  the same `make signoff` when this landed, and their read-back
-  (`make views-check`) had not run. The views of R21's database before the
-  hold step passed the read-back at SS, TT and FF.
+- The hand-off views of the release database were built again by the same
+  `make signoff`, and their read-back (`make views-check`) passed at SS,
+  TT and FF with no port optimistic (at FF, pessimism at most 16.57 ps on
+  input hold and 1.00 ps on outputs).
 - Most figures of the integration notes are from R21's first sign-off,
   before the hold step (commit eee673e). The hold step moved one cell and
   rerouted the block, so setup, hold and the port margins there differ
