@@ -311,7 +311,7 @@ Read edges fall on phase 1, x-mode write edges on phase 0 and y/z-mode write
 edges on phase 2, so no bank sees two accesses in one cycle, even while a
 pass reads the set that the previous pass is still writing. The RTL asserts
 this in simulation, and the reference model enumerates every access of a
-tile (section 12).
+tile (section 13).
 
 4.4 Bank path
 -------------
@@ -702,7 +702,135 @@ partition, so no timing view of a part is used inside it and flat timing
 across a hierarchy does not apply. Sign-off times the whole block flat from
 its own extracted layout.
 
-12. Reference model
+12. Spare cells and metal-only changes
+======================================
+
+The block carries spare cells so that a fault found after tape-out can be
+fixed in metal alone. They stand in small islands spread over the core,
+each holding every spare kind, and are placed and fixed before the logic is
+placed.
+
+12.1 Kinds
+----------
+
+A metal-only change of this design is expected to mend control logic: a
+missing or inverted term in an enable or a select, or one more state bit.
+Each island holds the cells for one such change, listed below. The library
+has no two-input multiplexer, so the multiplexer is an ``AO22x1`` with one
+of the island's inverters on its select. The flip-flop is the design's own
+kind, the scan flip-flop ``SDFHx1``, used as a D flip-flop with its scan
+enable low. The clock gate lets a spare flip-flop start a gated branch of
+its own from any leaf net.
+
+==============  ================  ========  ===============================
+Kind            Cell              Count     Width (um)
+==============  ================  ========  ===============================
+Inverter        ``INVx2``         2         0.216
+Buffer          ``BUFx2``         1         0.270
+NAND            ``NAND2x1``       2         0.324
+NOR             ``NOR2x1``        2         0.324
+AND             ``AND2x2``        1         0.324
+OR              ``OR2x2``         1         0.324
+XOR             ``XOR2x1``        1         0.648
+Multiplexer     ``AO22x1``        1         0.486
+Flip-flop       ``SDFHx1``        2         1.350
+Clock gate      ``ICGx1``         1         0.972
+Tie high        ``TIEHIx1``       1         0.162
+Tie low         ``TIELOx1``       1         0.162
+==============  ================  ========  ===============================
+
+All are LVT. An island is 16 cells in one row, 7.776 um long, and covers
+2.10 um2.
+
+12.2 Reach and placement
+------------------------
+
+A spare is only useful where a path can reach it and still meet the
+period. The shortest such path runs from a flip-flop through a wire to the
+spare, through the spare and a wire back to a flip-flop.
+``scripts/spare_reach.tcl`` times it at SS with 5% OCV, the 27 ps setup
+uncertainty and the platform's signal wire (32.3 ohm and 0.173 fF per um)
+for each wire length. The table gives the slack that is left.
+
+===================  ============
+Wire each way (um)   Slack (ps)
+===================  ============
+10                   743.1
+20                   715.3
+40                   660.1
+60                   602.9
+100                  478.1
+200                  90.9
+240                  -97.5
+===================  ============
+
+Within one period a spare gate therefore reaches about 200 um each way,
+which spans the core. That leaves nothing for the logic that the change
+joins, so the planned reach is 40 um (Manhattan, cell centre to cell
+centre). A spare at that distance costs 83 ps against one beside the
+logic, and with the release setup target of 45.5 ps a path needs about
+129 ps of slack to take it. Of the 8,844 register endpoints of release 1.1
+at SS, 91.9% have at least 136.5 ps and 95.1% at least 100 ps.
+
+The logic fills the spine, the channel between the two rows of macros,
+the pin channels and the strips along the west and east edges (section 11),
+and none of it is more than one pitch from another. The islands therefore
+follow a regular grid: the core is cut into 7 columns and 6 rows of equal
+cells (29.7 x 31.7 um), and each cell's centre is an island's target. Every
+point of the core then lies within 30.7 um of a target. Each island goes
+on the free run of row sites nearest to its target that is long enough,
+clear of taps, macro halos and the keep-out, so a target on an SRAM moves
+to the channel beside it. That and the island's own length leave about
+5 um of the reach for the logic at the island's edge.
+
+The 42 islands cover 88.2 um2, which is 1.29% of the 6,843.7 um2 of
+standard cells of release 1.1 (the limit is 2%) and raises the core's
+utilization by 0.22 points. Their cells draw leakage only, so they change
+neither the drop nor the power in any measurable way.
+
+12.3 Connections
+----------------
+
+Every input of a spare, the flip-flops' clock, scan enable and scan input
+and the clock gate's clock, enable and test enable included, is tied to the
+output of its island's ``TIELOx1``. Outputs are left open. The spare
+flip-flops and clock gate are thus never clocked, load no tree net and take
+no part in the tree's clusters or balance. The spares and their tie net are
+marked don't-touch and placed FIXED, so repair, the tree stage and the ECO
+stage leave them as they are, and the spare flip-flops are left out of the
+scan chains and of every chain check. Cells are named
+``spare_<island>_<kind><index>`` (``spare_17_nand_2``) and tie nets
+``spare_<island>_low``.
+
+12.4 Making a metal-only change
+-------------------------------
+
+A change is a script on the released database. It disconnects the chosen
+spares' inputs from the tie net and connects them, and their outputs, to
+the logic. A spare flip-flop's clock goes to the nearest leaf net of the
+register's class (a leaf spans at most 36 um, section 9.4), or through the
+island's clock gate from any leaf net where the register needs an enable
+of its own. The wires of the changed nets are then removed and only those
+nets are routed, by the ECO stage's routing step. No cell is added, moved
+or resized, and fill cells stay where they are.
+
+The change is signed off by its own configuration, with the block's limits
+and a ``[frozen]`` table whose start is the released database and which
+keeps ``placement``, ``base_layers``, ``pins``, ``pin_order``, ``outline``
+and ``ports``. Equivalence is proved against the changed RTL. The spare
+check (``make spare-cells``) holds the islands to this section: the kinds
+and counts, the area, the reach from every logic cell, tied inputs, open
+outputs, FIXED placement and no spare in a scan chain.
+
+12.5 Limits
+-----------
+
+A path with less than about 129 ps of slack at SS cannot take a spare 40 um
+away, and a change there needs a spare beside the logic or a new placement.
+A spare flip-flop used in a change is not scanned unless the change also
+stitches it into a chain.
+
+13. Reference model
 ===================
 
 ``model/`` holds a bit-exact model of the arithmetic of section 2, the
@@ -710,7 +838,7 @@ double-precision reference, and a cycle schedule that enumerates every
 buffer access of consecutive tiles with the phases of section 4.3. It writes
 the testbench vectors into ``tests/cases/``.
 
-13. Open items
+14. Open items
 ==============
 
 ``LANES`` = 4 is not built. The plan accepts 1 to 4 lanes after trial

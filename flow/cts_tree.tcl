@@ -618,7 +618,7 @@ proc ::tree::scan_enable {port} {
 
     set pins {}
     foreach inst [$block getInsts] {
-        if {![is_gate $inst]} continue
+        if {![is_gate $inst] || [string match spare_* [$inst getName]]} continue
         set pin [$inst findITerm SE]
         lappend pins [list $pin {*}[center $pin]]
     }

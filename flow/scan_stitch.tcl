@@ -129,9 +129,11 @@ proc chain_tail {port net} {
 # Scan flip-flops by clock
 ################################################################################
 
+# Spare flip-flops stay out of the chains.
 array set flops {}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]]} continue
     set clock [clock_port [[$inst findITerm CLK] getNet]]
     if {![dict exists $chain_ports $clock]} {
         utl::error FLW 961 "[$inst getName] is clocked from $clock, which has no scan chain"

@@ -347,6 +347,7 @@ proc scan_successors {net} {
 
 set flops 0
 foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} continue
     if {[string match SDFH* [[$inst getMaster] getName]]} { incr flops }
 }
 
