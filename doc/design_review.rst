@@ -367,3 +367,115 @@ causes. Each is listed with its fix and the run that judges it (run R21).
      - The ECO stage's last step puts a buffer before each endpoint still
        under +5 ps and routes the block again.
      - Sign-off ``goals`` (``hold_slack_ns``); R21
+
+4. Spare cells of release 1.2
+=============================
+
+The plan for spare cells and metal-only changes (Montuno-GCE design
+specification, section 12) was reviewed by a reviewer who had only the
+requirements and that section, and who broke it by concrete cases. The
+findings are listed with the fix taken into the plan and what covers it. A
+trial metal-only change has not been run, so the cases that only such a
+change can show stay open in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A spare flip-flop that must join a gated branch: one more sink on a
+       leaf of 24 makes it up to 16 ps later at SS and 7 ps at FF, and
+       the island's clock gate hung on a leaf net clocks the flip-flop
+       about 30 ps late.
+     - Moderate
+     - Section 12.4 defines the register's class (same clock, same gates),
+       gives both costs, and requires the change's sign-off to time every
+       path through the leaf, with hold pads from the island's buffers.
+       Joining the island's gate to the tree at the tree stage was not
+       taken, since it adds 42 clock pins to every release.
+     - Open: a trial change with a gated state bit
+   * - S2
+     - A spare gate on a bank-path net: those paths have far less than the
+       slack that a spare 40 um away costs, and a fault in the 128-bit
+       data needs hundreds of cells.
+     - Major
+     - Section 12.5 puts bank-select faults into the select's control one
+       cycle ahead and the data out of reach of a metal-only change.
+     - Plan text only
+   * - S3
+     - Targets that fall on an SRAM or in the keep-out move, and the reach
+       was only to be judged after placement.
+     - Moderate
+     - Islands take the nearest free stacked runs (12.0 um at most on the
+       release 1.1 floorplan), and the spare check can run on the placed
+       database as well as on the finished one.
+     - ``make spare-cells``; R22
+   * - S4
+     - A used spare flip-flop left out of the chains breaks full scan, and
+       ``SDFHx1`` adds an inversion to a chain.
+     - Major
+     - Section 12.4 stitches every used spare flip-flop into its leaf's
+       chain in the same change and runs the scan shift simulation with
+       the new length and polarity.
+     - Open: a trial change
+   * - S5
+     - IR drop of the islands.
+     - Minor
+     - None needed: about 10 uW of leakage in all.
+     - ``make ir-report``; R22
+   * - S6
+     - The tree script could take the spare flip-flops and gate as sinks,
+       and the gate copies' test-enable tree as gates.
+     - Major
+     - The tree finds its sinks by tracing the clock nets, where no spare
+       pin lies, and the test-enable tree skips ``spare_*`` cells.
+     - ``make spare-cells`` (every spare input on a tie net); R22
+   * - S7
+     - The reach of 40 um left out the spare's own delay, so a path needs
+       164.5 ps of slack, not 129 ps.
+     - Moderate
+     - ``scripts/spare_reach.tcl`` times the cost against a path without
+       the spare, and section 12.2 gives 119 ps at 40 um and the share of
+       endpoints (89.1%) that can take it, clock-gate enables included.
+     - ``scripts/spare_reach.tcl``
+   * - S8
+     - The kinds lacked AOI and OAI gates, a stronger driver and enough
+       inverters for an enabled state bit with a reset.
+     - Moderate
+     - Each island gains ``AOI21x1``, ``OAI21x1``, ``BUFx4`` and two more
+       ``INVx2`` (2.55 um2, 1.57% of the cells in all).
+     - ``make spare-cells``
+   * - S9
+     - One tie cell for every input: its fanout, and the leakage of NOR,
+       OR and buffer inputs held low.
+     - Minor
+     - NOR, OR and buffer inputs go to the island's tie-high cell, so the
+       ties drive 33 and 8 pins.
+     - ``make spare-cells``; sign-off ``timing`` (capacitance)
+   * - S10
+     - Spares made in the RTL are swept by synthesis, the floorplan's tie
+       repair splits tie nets, and buffer removal can take the spare
+       buffer.
+     - Major
+     - Spares are made in the placement's first step, after the tie repair,
+       and are marked don't-touch in the same step.
+     - ``make spare-cells``; R22
+   * - S11
+     - The unclocked spare flip-flops could show as unconstrained endpoints.
+     - Moderate
+     - Their clock pins are tied low. Whether sign-off then counts them as
+       unconstrained endpoints is judged on the placed database.
+     - CI's early sign-off on the placed database; R22
+   * - S12
+     - The change's sign-off: the spare check fails on a changed database
+       by construction, and the used spare flip-flops do not match the new
+       registers by name.
+     - Moderate
+     - Section 12.4 gives the spare check the change's list of used spares
+       and maps the flip-flops to the new registers by name.
+     - Open: a trial change

@@ -714,63 +714,69 @@ placed.
 ----------
 
 A metal-only change of this design is expected to mend control logic: a
-missing or inverted term in an enable or a select, or one more state bit.
-Each island holds the cells for one such change, listed below. The library
-has no two-input multiplexer, so the multiplexer is an ``AO22x1`` with one
-of the island's inverters on its select. The flip-flop is the design's own
-kind, the scan flip-flop ``SDFHx1``, used as a D flip-flop with its scan
-enable low. The clock gate lets a spare flip-flop start a gated branch of
-its own from any leaf net.
+missing or inverted term in an enable or a select, or one more state bit
+with an enable and a synchronous reset. Each island holds the cells for
+one such change, listed below. The library has no two-input multiplexer,
+so the multiplexer is an ``AO22x1`` with one of the island's inverters on
+its select. The flip-flop is the design's own kind, the scan flip-flop
+``SDFHx1``, which has only an inverted output and no reset. The clock gate
+lets a spare flip-flop take an enable of its own, and ``BUFx4`` drives an
+enable or select that fans out over a bus.
 
-==============  ================  ========  ===============================
-Kind            Cell              Count     Width (um)
-==============  ================  ========  ===============================
-Inverter        ``INVx2``         2         0.216
-Buffer          ``BUFx2``         1         0.270
-NAND            ``NAND2x1``       2         0.324
-NOR             ``NOR2x1``        2         0.324
-AND             ``AND2x2``        1         0.324
-OR              ``OR2x2``         1         0.324
-XOR             ``XOR2x1``        1         0.648
-Multiplexer     ``AO22x1``        1         0.486
-Flip-flop       ``SDFHx1``        2         1.350
-Clock gate      ``ICGx1``         1         0.972
-Tie high        ``TIEHIx1``       1         0.162
-Tie low         ``TIELOx1``       1         0.162
-==============  ================  ========  ===============================
+==============  ================  ========  ============  ============
+Kind            Cell              Count     Width (um)    Inputs tied
+==============  ================  ========  ============  ============
+Inverter        ``INVx2``         4         0.216         low
+Buffer          ``BUFx2``         1         0.270         high
+Driver          ``BUFx4``         1         0.378         high
+NAND            ``NAND2x1``       2         0.324         low
+NOR             ``NOR2x1``        2         0.324         high
+AND             ``AND2x2``        1         0.324         low
+OR              ``OR2x2``         1         0.324         high
+XOR             ``XOR2x1``        1         0.648         low
+Multiplexer     ``AO22x1``        1         0.486         low
+AND-OR-invert   ``AOI21x1``       1         0.432         low
+OR-AND-invert   ``OAI21x1``       1         0.432         low
+Flip-flop       ``SDFHx1``        2         1.350         low
+Clock gate      ``ICGx1``         1         0.972         low
+Tie high        ``TIEHIx1``       1         0.162         none
+Tie low         ``TIELOx1``       1         0.162         none
+==============  ================  ========  ============  ============
 
-All are LVT. An island is 16 cells in one row, 7.776 um long, and covers
-2.10 um2.
+All are LVT. An island is 21 cells in two stacked rows of 4.644 and
+4.806 um, so that it fits the 6 um pin channels between the SRAMs, and
+covers 2.55 um2.
 
 12.2 Reach and placement
 ------------------------
 
 A spare is only useful where a path can reach it and still meet the
-period. The shortest such path runs from a flip-flop through a wire to the
-spare, through the spare and a wire back to a flip-flop.
-``scripts/spare_reach.tcl`` times it at SS with 5% OCV, the 27 ps setup
-uncertainty and the platform's signal wire (32.3 ohm and 0.173 fF per um)
-for each wire length. The table gives the slack that is left.
+period. ``scripts/spare_reach.tcl`` times the shortest such path at SS with
+5% OCV, the 27 ps setup uncertainty and the platform's signal wire
+(32.3 ohm and 0.173 fF per um): a flip-flop, a wire to a spare ``NAND2x1``,
+a wire of the same length back to a flip-flop. Its cost is the slack lost
+against the two flip-flops joined by 10 um of wire alone (779.1 ps), and
+includes the spare's own delay.
 
-===================  ============
-Wire each way (um)   Slack (ps)
-===================  ============
-10                   743.1
-20                   715.3
-40                   660.1
-60                   602.9
-100                  478.1
-200                  90.9
-240                  -97.5
-===================  ============
+===================  ============  ============
+Wire each way (um)   Slack (ps)    Cost (ps)
+===================  ============  ============
+10                   743.1         36.0
+20                   715.3         63.8
+40                   660.1         119.0
+60                   602.9         176.2
+100                  478.1         301.0
+200                  90.9          688.2
+240                  -97.5         876.6
+===================  ============  ============
 
-Within one period a spare gate therefore reaches about 200 um each way,
-which spans the core. That leaves nothing for the logic that the change
-joins, so the planned reach is 40 um (Manhattan, cell centre to cell
-centre). A spare at that distance costs 83 ps against one beside the
-logic, and with the release setup target of 45.5 ps a path needs about
-129 ps of slack to take it. Of the 8,844 register endpoints of release 1.1
-at SS, 91.9% have at least 136.5 ps and 95.1% at least 100 ps.
+Within one period a spare reaches about 200 um each way, which takes in the
+whole core from its centre. That leaves nothing for the logic that the
+change joins. The planned reach is therefore 40 um (Manhattan, cell centre
+to cell centre), where a spare costs 119 ps, so that a path needs 164.5 ps
+of slack at SS to take it and keep the release setup target of 45.5 ps. Of
+the 9,106 register data pins and clock-gate enables of release 1.1 at SS
+(the gates' copies included), 89.1% have that much.
 
 The logic fills the spine, the channel between the two rows of macros,
 the pin channels and the strips along the west and east edges (section 11),
@@ -778,57 +784,88 @@ and none of it is more than one pitch from another. The islands therefore
 follow a regular grid: the core is cut into 7 columns and 6 rows of equal
 cells (29.7 x 31.7 um), and each cell's centre is an island's target. Every
 point of the core then lies within 30.7 um of a target. Each island goes
-on the free run of row sites nearest to its target that is long enough,
-clear of taps, macro halos and the keep-out, so a target on an SRAM moves
-to the channel beside it. That and the island's own length leave about
-5 um of the reach for the logic at the island's edge.
+on the nearest pair of stacked free row runs that are long enough, clear of
+taps, macro halos and the keep-out, so a target on an SRAM moves to the
+channel beside it, by 12.0 um at most on the release 1.1 floorplan. Placed
+so on that floorplan, every logic cell of release 1.1 has each kind within
+35.3 um.
 
-The 42 islands cover 88.2 um2, which is 1.29% of the 6,843.7 um2 of
-standard cells of release 1.1 (the limit is 2%) and raises the core's
-utilization by 0.22 points. Their cells draw leakage only, so they change
-neither the drop nor the power in any measurable way.
+The 42 islands cover 107.2 um2, which is 1.57% of the 6,843.7 um2 of
+standard cells of release 1.1 (release 1.2 allows 2%) and raises the core's
+utilization by 0.27 points. Their cells leak only, about 10 uW in all at
+SS, so they change neither the drop nor the power in any measurable way.
 
 12.3 Connections
 ----------------
 
-Every input of a spare, the flip-flops' clock, scan enable and scan input
-and the clock gate's clock, enable and test enable included, is tied to the
-output of its island's ``TIELOx1``. Outputs are left open. The spare
-flip-flops and clock gate are thus never clocked, load no tree net and take
-no part in the tree's clusters or balance. The spares and their tie net are
-marked don't-touch and placed FIXED, so repair, the tree stage and the ECO
-stage leave them as they are, and the spare flip-flops are left out of the
-scan chains and of every chain check. Cells are named
-``spare_<island>_<kind><index>`` (``spare_17_nand_2``) and tie nets
-``spare_<island>_low``.
+Every input of a spare is tied to one of its island's tie cells, as the
+table of section 12.1 gives, which is the state of lower leakage. The
+flip-flops' clock, data, scan enable and scan input and the clock gate's
+clock, enable and test enable are tied low, so these cells are never
+clocked, load no tree net and take no part in the tree's clusters or
+balance. Outputs are left open. The low tie drives 33 pins and the high
+tie 8, about 19 fF at most against the tie cell's limit of 46 fF. The
+spares and their tie nets are marked don't-touch and placed FIXED in the
+same step, so repair, buffer removal, the tree stage and the ECO stage
+leave them as they are, and the spare flip-flops are left out of the scan
+chains and of every chain check. Cells are named
+``spare_<island>_<kind>_<index>`` (``spare_17_nand_2``), with the kinds
+``inv``, ``buf``, ``driver``, ``nand``, ``nor``, ``and``, ``or``, ``xor``,
+``mux``, ``aoi``, ``oai``, ``flop``, ``gate``, ``tiehi`` and ``tielo``, and
+the tie nets ``spare_<island>_low`` and ``spare_<island>_high``.
 
 12.4 Making a metal-only change
 -------------------------------
 
-A change is a script on the released database. It disconnects the chosen
-spares' inputs from the tie net and connects them, and their outputs, to
-the logic. A spare flip-flop's clock goes to the nearest leaf net of the
-register's class (a leaf spans at most 36 um, section 9.4), or through the
-island's clock gate from any leaf net where the register needs an enable
-of its own. The wires of the changed nets are then removed and only those
-nets are routed, by the ECO stage's routing step. No cell is added, moved
-or resized, and fill cells stay where they are.
+A change is a script on the released database. It clears the don't-touch
+marks of the spares that it uses, disconnects their inputs from the tie
+nets and connects them, and their outputs, to the logic. The wires of the
+changed nets are then removed and only those nets are routed, by the ECO
+stage's routing step. No cell is added, moved or resized, and fill cells
+stay where they are.
+
+A spare flip-flop's clock goes to the nearest leaf net of the register's
+class, that is a leaf of the same clock below copies of the same gates. A
+leaf spans at most 36 um (section 9.4), and one more sink and its stub
+make the leaf later by up to about 16 ps at SS and 7 ps at FF, which every
+path into and out of the leaf must absorb. Where the register needs an
+enable of its own, the island's clock gate is hung on a leaf net and
+clocks the flip-flop one cell deeper than every other sink, about 30 ps
+late at SS and 20 ps at FF. Either way the change's sign-off times every
+path through the leaf at every corner in both modes, and a hold miss into
+the new register is padded with the island's buffers.
+
+A used spare flip-flop is stitched into the scan chain of its leaf in the
+same change, between two flip-flops of that leaf, with its scan enable on
+``scan_en`` and, behind the island's gate, the gate's test enable on
+``scan_en`` as well. The chain is one bit longer and, since ``SDFHx1``
+drives only QN, inverts once more, and the scan shift simulation through
+every chain runs on the changed netlist with that length and polarity.
 
 The change is signed off by its own configuration, with the block's limits
 and a ``[frozen]`` table whose start is the released database and which
 keeps ``placement``, ``base_layers``, ``pins``, ``pin_order``, ``outline``
-and ``ports``. Equivalence is proved against the changed RTL. The spare
-check (``make spare-cells``) holds the islands to this section: the kinds
-and counts, the area, the reach from every logic cell, tied inputs, open
-outputs, FIXED placement and no spare in a scan chain.
+and ``ports``. Equivalence is proved against the changed RTL, with the
+used spare flip-flops mapped to the new registers by name. A gate-level
+test of the fix fails on the released netlist and passes on the changed
+one. The spare check (``make spare-cells``) holds the islands of the
+released database to this section: the kinds and counts, the area, the
+reach from every logic cell, tied inputs, open outputs, FIXED placement,
+don't-touch marks and no spare in a scan chain. On a changed database it
+takes the list of the spares that the change used.
 
 12.5 Limits
 -----------
 
-A path with less than about 129 ps of slack at SS cannot take a spare 40 um
-away, and a change there needs a spare beside the logic or a new placement.
-A spare flip-flop used in a change is not scanned unless the change also
-stitches it into a chain.
+A path with less than about 164.5 ps of slack at SS cannot take a spare
+40 um away. The bank paths (section 4.4) are among them, so a fault in the
+bank select is mended in the select's control one cycle ahead of the
+select register, and a fault in the 128-bit data is out of reach of a
+metal-only change. A clock-domain crossing built from spares would stand
+outside the synchronizer cells that the crossing check recognizes, so
+crossings are out of reach as well. A register that needs an asynchronous
+or synchronous reset takes it through the island's gates, since no scan
+flip-flop of the library has a reset.
 
 13. Reference model
 ===================

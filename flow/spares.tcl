@@ -14,21 +14,28 @@ set core  [$block getCoreArea]
 # Two stacked rows, so that an island fits the 6 um pin channels between
 # the SRAMs.  Kind, master, count.
 set lower_row {
-    flop  SDFHx1_ASAP7_75t_L  2
-    gate  ICGx1_ASAP7_75t_L   1
-    tiehi TIEHIx1_ASAP7_75t_L 1
+    flop   SDFHx1_ASAP7_75t_L  2
+    gate   ICGx1_ASAP7_75t_L   1
+    tiehi  TIEHIx1_ASAP7_75t_L 1
+    driver BUFx4_ASAP7_75t_L   1
+    inv    INVx2_ASAP7_75t_L   2
 }
 set upper_row {
-    inv   INVx2_ASAP7_75t_L   2
-    buf   BUFx2_ASAP7_75t_L   1
-    nand  NAND2x1_ASAP7_75t_L 2
-    tielo TIELOx1_ASAP7_75t_L 1
-    nor   NOR2x1_ASAP7_75t_L  2
-    and   AND2x2_ASAP7_75t_L  1
-    or    OR2x2_ASAP7_75t_L   1
-    xor   XOR2x1_ASAP7_75t_L  1
-    mux   AO22x1_ASAP7_75t_L  1
+    inv    INVx2_ASAP7_75t_L   2
+    buf    BUFx2_ASAP7_75t_L   1
+    nand   NAND2x1_ASAP7_75t_L 2
+    nor    NOR2x1_ASAP7_75t_L  2
+    tielo  TIELOx1_ASAP7_75t_L 1
+    and    AND2x2_ASAP7_75t_L  1
+    or     OR2x2_ASAP7_75t_L   1
+    xor    XOR2x1_ASAP7_75t_L  1
+    mux    AO22x1_ASAP7_75t_L  1
+    aoi    AOI21x1_ASAP7_75t_L 1
+    oai    OAI21x1_ASAP7_75t_L 1
 }
+
+# These kinds leak least with their inputs high, every other kind low.
+set tied_high {nor or buf driver}
 
 set columns 7
 set rows    6
@@ -108,21 +115,24 @@ proc overlaps {lower upper} {
 # Islands
 ################################################################################
 
-proc place_row {island contents x y row_orient tie} {
-    global block db
+proc place_row {island contents x y row_orient} {
+    global block db tied_high index low high
     foreach {kind master_name count} $contents {
         set master [$db findMaster $master_name]
-        for {set index 1} {$index <= $count} {incr index} {
-            set inst [odb::dbInst_create $block $master "spare_${island}_${kind}_$index"]
+        for {set n 0} {$n < $count} {incr n} {
+            dict incr index $kind
+            set inst [odb::dbInst_create $block $master "spare_${island}_${kind}_[dict get $index $kind]"]
             $inst setOrient $row_orient
             $inst setLocation $x $y
             $inst setPlacementStatus FIRM
             incr x [$master getWidth]
+            set tie [expr {$kind in $tied_high ? $high : $low}]
             foreach iterm [$inst getITerms] {
                 if {[$iterm getSigType] in {POWER GROUND}} continue
                 if {[$iterm isInputSignal]} { $iterm connect $tie }
             }
-            if {$kind eq "tielo"} { [$inst findITerm L] connect $tie }
+            if {$kind eq "tielo"} { [$inst findITerm L] connect $low }
+            if {$kind eq "tiehi"} { [$inst findITerm H] connect $high }
             $inst setDoNotTouch 1
         }
     }
@@ -156,12 +166,15 @@ for {set row 0} {$row < $rows} {incr row} {
         lassign $best cost y start
         set worst [expr {max($worst, $cost / $dbu)}]
 
-        set tie [odb::dbNet_create $block "spare_${island}_low"]
+        set low   [odb::dbNet_create $block "spare_${island}_low"]
+        set high  [odb::dbNet_create $block "spare_${island}_high"]
+        set index [dict create]
         set x [expr {$origin_x + $start * $site_width}]
         set upper_y [expr {$y + $site_height}]
-        place_row $island $lower_row $x $y [dict get $orient $y] $tie
-        place_row $island $upper_row $x $upper_y [dict get $orient $upper_y] $tie
-        $tie setDoNotTouch 1
+        place_row $island $lower_row $x $y [dict get $orient $y]
+        place_row $island $upper_row $x $upper_y [dict get $orient $upper_y]
+        $low setDoNotTouch 1
+        $high setDoNotTouch 1
         dict set free $y [take [dict get $free $y] $start [expr {$start + $need}]]
         dict set free $upper_y [take [dict get $free $upper_y] $start [expr {$start + $need}]]
     }

@@ -24,12 +24,14 @@ file mkdir $scratch
 set chan [open $scratch/reach.v w]
 puts $chan {module reach (clk);
   input clk;
-  wire q, y, lo, hi, unused_a, unused_b;
+  wire q, q2, y, lo, hi, unused_a, unused_b, unused_c;
   TIELOx1_ASAP7_75t_L tie_lo (.L(lo));
   TIEHIx1_ASAP7_75t_L tie_hi (.H(hi));
   SDFHx1_ASAP7_75t_L launch (.CLK(clk), .D(lo), .SE(lo), .SI(lo), .QN(q));
   NAND2x1_ASAP7_75t_L spare (.A(q), .B(hi), .Y(y));
   SDFHx1_ASAP7_75t_L capture (.CLK(clk), .D(y), .SE(lo), .SI(lo), .QN(unused_b));
+  SDFHx1_ASAP7_75t_L launch2 (.CLK(clk), .D(lo), .SE(lo), .SI(lo), .QN(q2));
+  SDFHx1_ASAP7_75t_L direct (.CLK(clk), .D(q2), .SE(lo), .SI(lo), .QN(unused_c));
 endmodule}
 close $chan
 
@@ -39,7 +41,7 @@ proc write_spef {path length} {
     set c [expr {$c_per_um * $length / $segments}]
     set chan [open $path w]
     puts $chan "*SPEF \"IEEE 1481-1998\"\n*DESIGN \"reach\"\n*DATE \"\"\n*VENDOR \"\"\n*PROGRAM \"\"\n*VERSION \"\"\n*DESIGN_FLOW \"\"\n*DIVIDER /\n*DELIMITER :\n*BUS_DELIMITER \[ \]\n*T_UNIT 1 PS\n*C_UNIT 1 FF\n*R_UNIT 1 KOHM\n*L_UNIT 1 HENRY\n"
-    foreach {net driver load} {q launch:QN spare:A y spare:Y capture:D} {
+    foreach {net driver load} {q launch:QN spare:A y spare:Y capture:D q2 launch2:QN direct:D} {
         puts $chan "*D_NET $net [expr {$c * $segments}]\n*CONN\n*I $driver O\n*I $load I\n*CAP"
         for {set i 1} {$i <= $segments} {incr i} { puts $chan "$i $net:$i $c" }
         puts $chan "*RES"
@@ -62,14 +64,21 @@ set_timing_derate -late  1.05
 # Sweep
 ################################################################################
 
-# Each wire is the Manhattan distance from the logic to the spare.
+# The same flip-flops joined by a short wire alone give the cost of the
+# spare itself.  Each wire is the Manhattan distance from the logic to the
+# spare.
+write_spef $scratch/reach_direct.spef 10
+read_spef $scratch/reach_direct.spef
+set direct [sta::time_sta_ui [[lindex [find_timing_paths -path_delay max -to [get_pins direct/D]] 0] slack]]
+puts [format "spare_reach: no spare, 10 um   slack %7.1f ps" $direct]
+
 set reach 0
 foreach length {10 20 40 60 80 100 120 140 160 180 200 240 280 320} {
     write_spef $scratch/reach_$length.spef $length
     read_spef $scratch/reach_$length.spef
     set path  [lindex [find_timing_paths -path_delay max -to [get_pins capture/D]] 0]
     set slack [sta::time_sta_ui [$path slack]]
-    puts [format "spare_reach: %4d um each way  slack %7.1f ps" $length $slack]
+    puts [format "spare_reach: %4d um each way  slack %7.1f ps  cost %6.1f ps" $length $slack [expr {$direct - $slack}]]
     if {$slack >= $target} { set reach $length }
 }
 puts "spare_reach: $reach um each way within the period and the $target ps setup target"
