@@ -194,7 +194,7 @@ signoff-run: finish
 
 own-checks: finish
 	$(MAKE) --no-print-directory -k xsim check-stack scan-shift clock-tree hold-buffers clock-structure \
-	  ir-report vt-share check-floorplan router-markers views views-check store-paths
+	  ir-report vt-share check-floorplan router-markers views views-check store-paths spare-cells
 
 signoff: finish
 	@mkdir -p build/logs; status=0; \

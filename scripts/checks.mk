@@ -24,9 +24,10 @@ IR_DIR                 ?= $(CHECK_DIR)/ir
 VT_ODB                 ?= $(FINAL_ODB)
 STORE_ODB              ?= $(FINAL_ODB)
 STORE_CORNERS          ?= SS TT FF
+SPARE_CELLS_ODB        ?= $(FINAL_ODB)
 
 .PHONY: clock-structure xsim check-stack scan-shift clock-tree hold-buffers router-markers ir-report vt-share \
-        store-paths
+        store-paths spare-cells
 
 ################################################################################
 # RTL
@@ -119,6 +120,21 @@ store-paths:
 	  grep '^store_paths: ' $$log || { echo "store_paths: FAIL  $$corner: openroad exit $$code without a report (see $$log)"; exit 1; }; \
 	  [ $$code -eq 0 ] || exit 1; \
 	done
+
+# Spare islands and their reach
+spare-cells:
+	@mkdir -p $(CHECK_DIR)/spare_cells
+	@log=$(CHECK_DIR)/spare_cells/openroad.log; \
+	  SPARE_CELLS_ODB=$(SPARE_CELLS_ODB) \
+	  SPARE_CELLS_REPORT=$(CHECK_DIR)/spare_cells/$(basename $(notdir $(SPARE_CELLS_ODB))).txt \
+	  openroad -exit -no_init -threads $(CHECK_THREADS) scripts/spare_cells.tcl > $$log 2>&1; status=$$?; \
+	  verdict=$$(grep '^spare_cells: ' $$log | tail -n 1); \
+	  if [ -z "$$verdict" ]; then \
+	    echo "spare_cells: FAIL  openroad exit $$status without a verdict (see $$log)"; exit 1; \
+	  fi; \
+	  grep '^spare_cells  ' $$log; \
+	  echo "$$verdict"; \
+	  case "$$verdict" in "spare_cells: PASS "*) exit $$status ;; *) exit 1 ;; esac
 
 vt-share:
 	@mkdir -p $(CHECK_DIR)/vt_share
