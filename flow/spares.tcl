@@ -2,6 +2,10 @@
 # spares.tcl : spare cell islands, fixed before placement
 ################################################################################
 
+# The flow sources this inside a procedure, so the names that the procedures
+# below share are declared global.
+global block db free orient site_width site_height origin_x tied_high index low high
+
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]

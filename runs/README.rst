@@ -72,7 +72,8 @@ R21    fa6787d      sign-off         +49.7 ps     0 ps        +5.0 ps     0     
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of
 each configuration. It is written by ``signoff run --record`` and not
-edited: the rows of ``montuno_gce`` by the whole run of R15 (``make signoff
-SIGNOFF_FLAGS=--record``), those of ``montuno_gce-eco`` by the ECO's first
-whole run in R16 (``make signoff-eco SIGNOFF_FLAGS=--record``); the sign-off check ``record``
-compares later runs with it.
+edited. The rows of ``montuno_gce`` were written by the whole sign-off run
+of R21 at commit fa6787d (``make signoff SIGNOFF_FLAGS=--record`` in a clean
+clone), and the sign-off check ``record`` compares later runs with them.
+The rows of ``montuno_gce-eco`` are from the clock ECO's first whole run in
+R16 (release 1.0.1), whose configuration later releases no longer carry.

@@ -124,8 +124,10 @@ proc clock_source_walk {net} {
     return unknown
 }
 
+# Spare flip-flops are outside the chains.
 set flops 0
 foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} continue
     if {[string match SDFH* [[$inst getMaster] getName]]} { incr flops }
 }
 

@@ -20,24 +20,28 @@ set report [setting SPARE_CELLS_REPORT $project_dir/build/checks/spare_cells/[fi
 
 # Island contents
 set island_kinds {
-    inv   INVx2_ASAP7_75t_L   2
-    buf   BUFx2_ASAP7_75t_L   1
-    nand  NAND2x1_ASAP7_75t_L 2
-    nor   NOR2x1_ASAP7_75t_L  2
-    and   AND2x2_ASAP7_75t_L  1
-    or    OR2x2_ASAP7_75t_L   1
-    xor   XOR2x1_ASAP7_75t_L  1
-    mux   AO22x1_ASAP7_75t_L  1
-    flop  SDFHx1_ASAP7_75t_L  2
-    gate  ICGx1_ASAP7_75t_L   1
-    tiehi TIEHIx1_ASAP7_75t_L 1
-    tielo TIELOx1_ASAP7_75t_L 1
+    inv    INVx2_ASAP7_75t_L   4 low
+    buf    BUFx2_ASAP7_75t_L   1 high
+    driver BUFx4_ASAP7_75t_L   1 high
+    nand   NAND2x1_ASAP7_75t_L 2 low
+    nor    NOR2x1_ASAP7_75t_L  2 high
+    and    AND2x2_ASAP7_75t_L  1 low
+    or     OR2x2_ASAP7_75t_L   1 high
+    xor    XOR2x1_ASAP7_75t_L  1 low
+    mux    AO22x1_ASAP7_75t_L  1 low
+    aoi    AOI21x1_ASAP7_75t_L 1 low
+    oai    OAI21x1_ASAP7_75t_L 1 low
+    flop   SDFHx1_ASAP7_75t_L  2 low
+    gate   ICGx1_ASAP7_75t_L   1 low
+    tiehi  TIEHIx1_ASAP7_75t_L 1 none
+    tielo  TIELOx1_ASAP7_75t_L 1 none
 }
 set kind_names {}
-foreach {kind master count} $island_kinds {
+foreach {kind master count level} $island_kinds {
     lappend kind_names $kind
     set kind_master($kind) $master
     set kind_count($kind)  $count
+    set kind_tie($kind)    $level
 }
 
 if {![file exists $odb]} { fail "$odb not found" }
@@ -62,6 +66,7 @@ proc fault {group message} {
 set spare_name {^spare_(0|[1-9][0-9]*)_([a-z]+)_([1-9][0-9]*)$}
 set logic_cells {}
 set logic_area  0
+set unplaced    0
 set spare_area  0
 set spares      {}
 foreach inst [$block getInsts] {
@@ -91,8 +96,10 @@ foreach inst [$block getInsts] {
     if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} continue
     set logic_area [expr {$logic_area + $area}]
     lappend logic_cells $inst
+    if {![$inst isPlaced]} { incr unplaced }
 }
 if {[llength $logic_cells] == 0} { fail "no standard cells in $odb" }
+if {$unplaced > 0} { fault placement "$unplaced logic cells unplaced, so the reach is not judged" }
 
 ################################################################################
 # Islands
@@ -222,27 +229,30 @@ proc is_open {iterm} {
 }
 
 # Tie nets
+set tie_nets {}
 foreach island $islands {
-    set tie_name spare_${island}_low
-    set net [$block findNet $tie_name]
-    if {$net eq "NULL"} {
-        fault ties "tie net $tie_name missing"
-        continue
-    }
-    set tie_net($island) $net
-    if {[llength [$net getBTerms]] > 0} { fault ties "$tie_name reaches a port" }
-    set drivers {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set pin  "[$inst getName]/[[$iterm getMTerm] getName]"
-        if {[$iterm isOutputSignal]} {
-            lappend drivers $pin
-        } elseif {![info exists island_of([$inst getName])] || $island_of([$inst getName]) ne $island} {
-            fault ties "$tie_name reaches $pin"
+    foreach {level driver} {low tielo_1/L high tiehi_1/H} {
+        set tie_name spare_${island}_$level
+        set net [$block findNet $tie_name]
+        if {$net eq "NULL"} {
+            fault ties "tie net $tie_name missing"
+            continue
         }
-    }
-    if {$drivers ne [list spare_${island}_tielo_1/L]} {
-        fault ties "$tie_name driven by [expr {[llength $drivers] ? [join $drivers ,] : "nothing"}], not spare_${island}_tielo_1/L"
+        lappend tie_nets $net
+        if {[llength [$net getBTerms]] > 0} { fault ties "$tie_name reaches a port" }
+        set drivers {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set pin  "[$inst getName]/[[$iterm getMTerm] getName]"
+            if {[$iterm isOutputSignal]} {
+                lappend drivers $pin
+            } elseif {![info exists island_of([$inst getName])] || $island_of([$inst getName]) ne $island} {
+                fault ties "$tie_name reaches $pin"
+            }
+        }
+        if {$drivers ne [list spare_${island}_$driver]} {
+            fault ties "$tie_name driven by [expr {[llength $drivers] ? [join $drivers ,] : "nothing"}], not spare_${island}_$driver"
+        }
     }
 }
 
@@ -257,10 +267,10 @@ foreach inst $spares {
             set net [$iterm getNet]
             if {$net eq "NULL"} {
                 fault ties "$name/$pin unconnected"
-            } elseif {[$net getName] ne "spare_${island}_low"} {
-                fault ties "$name/$pin on [$net getName], not spare_${island}_low"
+            } elseif {[$net getName] ne "spare_${island}_$kind_tie($kind)"} {
+                fault ties "$name/$pin on [$net getName], not spare_${island}_$kind_tie($kind)"
             }
-        } elseif {[$iterm isOutputSignal] && $kind ne "tielo" && ![is_open $iterm]} {
+        } elseif {[$iterm isOutputSignal] && $kind ni {tielo tiehi} && ![is_open $iterm]} {
             fault ties "$name/$pin drives [[$iterm getNet] getName]"
         }
     }
@@ -277,8 +287,8 @@ foreach inst $spares {
     if {$status ni {FIRM LOCKED}} { fault placement "[$inst getName] is $status, not FIXED" }
     if {![$inst isDoNotTouch]} { fault dont_touch "[$inst getName] not don't-touch" }
 }
-foreach island [array names tie_net] {
-    if {![$tie_net($island) isDoNotTouch]} { fault dont_touch "[$tie_net($island) getName] not don't-touch" }
+foreach net $tie_nets {
+    if {![$net isDoNotTouch]} { fault dont_touch "[$net getName] not don't-touch" }
 }
 
 ################################################################################
