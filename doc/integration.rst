@@ -70,9 +70,13 @@ layers, as its read-back found (section 7).
 
 In R11's GDS the keep-out holds only the die boundary and one rectangle of
 exactly its size on GDS layer 26/0, which is not a layer of the kit's layer
-table. The stack check of R21 finds one shape on GDS layer 26 as well.
-Chip assembly removes that rectangle if the chip's checks reject an
-unknown layer.
+table (the platform's ``asap7.lyp``). The rectangle is the keep-out's
+placement blockage, which KLayout's DEF reader drew at stream-out on a
+layer that it numbered itself. R21's GDS holds it as well, and the stack
+check (``make check-stack``) now fails on it. Chip assembly removes that
+rectangle if the chip's checks reject an unknown layer. The finish stage
+now streams the GDS without placement blockages, so the flow's GDS has no
+such rectangle; the placement blockage stays in the database.
 
 2. Pins
 =======

@@ -23,7 +23,7 @@ CTS_INPUTS    = $(FLOW_STAMPS)/place.sha256 flow/config_backend.mk flow/cts.tcl 
 GRT_INPUTS    = $(FLOW_STAMPS)/cts.sha256 flow/route.tcl
 ROUTE_INPUTS  = $(FLOW_STAMPS)/grt.sha256
 ECO_INPUTS    = $(FLOW_STAMPS)/route.sha256 flow/eco.tcl flow/cts_balance.tcl flow/backend_report.tcl
-FINISH_INPUTS = $(FLOW_STAMPS)/eco.sha256
+FINISH_INPUTS = $(FLOW_STAMPS)/eco.sha256 flow/stream_tech.tcl
 
 ################################################################################
 # Stages
@@ -105,9 +105,19 @@ do-eco:
 	echo "eco: $$round repair rounds, database of round $$best kept"; \
 	cp $(FLOW_RESULTS)/5_4_eco_$$best.odb $(FLOW_RESULTS)/5_route.odb
 
+# The GDS is streamed with a KLayout technology file of its own, without the
+# placement blockages that the DEF reader would draw on a layer outside the
+# kit's layer table (flow/stream_tech.tcl).
+STREAM_TECH = $(FLOW_WORK)/objects/asap7/montuno_gce/base/stream.lyt
+
 finish: eco
 	@$(STAGE) $(FLOW_STAMPS)/finish.sha256 "$(FINISH_INPUTS)" \
-	  $(BACKEND_ORFS) do-finish do-gds
+	  $(MAKE) --no-print-directory -f flow/flow.mk -f flow/backend.mk FLOW_RUN=$(FLOW_RUN) do-finish
+
+.PHONY: do-finish
+do-finish:
+	tclsh flow/stream_tech.tcl $(PLATFORM_COPY)/KLayout/asap7.lyt $(STREAM_TECH)
+	$(BACKEND_ORFS) KLAYOUT_TECH_FILE=$(CURDIR)/$(STREAM_TECH) do-finish do-gds
 
 ################################################################################
 # Hand-off views

@@ -21,7 +21,7 @@ about 6 minutes and the read-back about 3.
 =================================  ==========================================================
 File                               Content
 =================================  ==========================================================
-``montuno_gce.gds``                ``6_final.gds``, held to the stack by ``scripts/check_stack.py``
+``montuno_gce.gds``                ``6_final.gds``, held to the stack and the kit's layers by ``check_stack.py``
 ``montuno_gce.lef``                abstract: pins, M7 supply pins, obstructions clear of the keep-out
 ``montuno_gce.v``                  netlist without fill, tap or decap cells
 ``montuno_gce_{SS,TT,FF}.lib``     timing models, each written in its own openroad session

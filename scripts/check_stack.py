@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 ################################################################################
-# check_stack.py : GDS shapes above M7
+# check_stack.py : GDS shapes above M7 or off the kit's layers
 ################################################################################
 import argparse
 import os
@@ -44,12 +44,35 @@ def read_layer_map(lyt_path):
     return numbers
 
 
+def read_layer_table(lyp_path):
+    """Name of each GDS layer and datatype in the layer properties of a .lyp."""
+    if not os.path.isfile(lyp_path):
+        fail(f"{lyp_path} not found")
+    try:
+        root = ElementTree.parse(lyp_path).getroot()
+    except ElementTree.ParseError as error:
+        fail(f"{lyp_path} is not readable XML ({error})")
+    table = {}
+    for entry in root.iter("properties"):
+        source = entry.find("source")
+        if source is None:
+            continue
+        match = re.fullmatch(r"\s*(\d+)/(\d+)(@\d+)?\s*", source.text or "")
+        if not match:
+            fail(f"layer source '{source.text}' of {lyp_path} not understood")
+        name = " ".join((entry.findtext("name") or "").split())
+        table[(int(match.group(1)), int(match.group(2)))] = name
+    if not table:
+        fail(f"no layer in {lyp_path}")
+    return table
+
+
 # ==============================================================================
 # Shape counts
 # ==============================================================================
 
 def flat_counts(layout):
-    """Shapes per GDS layer number, counted once for every placement of a cell."""
+    """Shapes per GDS layer and datatype, counted once for every placement of a cell."""
     placements = {}
     for index in layout.each_top_cell():
         placements[index] = 1
@@ -65,17 +88,21 @@ def flat_counts(layout):
     cells = {}
     for info_index in layout.layer_indexes():
         info = layout.get_info(info_index)
+        if info.layer < 0 or info.datatype < 0:
+            fail(f"layer '{info}' has no GDS layer and datatype")
+        key = (info.layer, info.datatype)
         for cell in layout.each_cell():
             shapes = cell.shapes(info_index).size()
             if shapes == 0:
                 continue
-            flat[info.layer] = flat.get(info.layer, 0) + shapes * placements.get(cell.cell_index(), 0)
-            cells.setdefault(info.layer, set()).add(cell.name)
+            flat[key] = flat.get(key, 0) + shapes * placements.get(cell.cell_index(), 0)
+            cells.setdefault(key, set()).add(cell.name)
     return flat, cells
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Fails on any GDS shape on the layers removed above M7.")
+    parser = argparse.ArgumentParser(description="Fails on any GDS shape on the layers removed above M7"
+                                                 " or on a layer outside the kit's layer table.")
     parser.add_argument("gds")
     parser.add_argument("--platform", default="build/platform", help="trimmed platform copy")
     parser.add_argument("--kit", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
@@ -104,6 +131,16 @@ def main():
     kept_numbers = {number: name for name, numbers in copy_map.items() for number in numbers}
 
     # ==========================================================================
+    # Layer table
+    # ==========================================================================
+    # Hold the GDS to the platform copy's KLayout/asap7.lyp, the kit's layer
+    # table: it names every layer of the kit's cell GDS and the die area
+    # 235/0, where the .lyt map names only the LEF/DEF layers.  The copy's
+    # table has no layer above M7.
+    table_path = os.path.join(arguments.platform, "KLayout", "asap7.lyp")
+    table = read_layer_table(table_path)
+
+    # ==========================================================================
     # Layout
     # ==========================================================================
     if not os.path.isfile(arguments.gds):
@@ -116,9 +153,16 @@ def main():
     if layout.cells() == 0:
         fail(f"{arguments.gds} holds no cell")
 
-    flat, cells = flat_counts(layout)
+    flat_pairs, cells_pairs = flat_counts(layout)
+    flat = {}
+    cells = {}
+    for (number, _datatype), count in flat_pairs.items():
+        flat[number] = flat.get(number, 0) + count
+    for (number, _datatype), names in cells_pairs.items():
+        cells.setdefault(number, set()).update(names)
     metal_shapes = sum(count for number, count in flat.items() if number in kept_numbers
                        and re.fullmatch(r"M\d", kept_numbers[number]))
+    foreign = sorted(pair for pair in cells_pairs if pair not in table)
     if metal_shapes == 0:
         fail(f"{arguments.gds} has no shape on M1 to M7")
 
@@ -158,17 +202,31 @@ def main():
             report.write(f"{name:<8}{'':<10}{'unmapped':<10}{count:>14}\n")
         if offending_cells:
             report.write(f"\nCells with shapes above M7: {' '.join(offending_cells[:50])}\n")
+        report.write(f"\nLayer table {os.path.abspath(table_path)}\n")
+        report.write(f"{'GDS':<10}{'Table name':<30}{'Shapes (flat)':>14}  Cells\n")
+        for pair in sorted(cells_pairs):
+            name = table.get(pair, "NOT IN TABLE") or "unnamed"
+            cell_names = sorted(cells_pairs[pair])
+            listed = " ".join(cell_names[:5]) + (f" and {len(cell_names) - 5} more" if len(cell_names) > 5 else "")
+            gds = f"{pair[0]}/{pair[1]}"
+            report.write(f"{gds:<10}{name:<30}{flat_pairs[pair]:>14}  {listed}\n")
 
     seconds = time.time() - start
     metals = " ".join(f"{name}={count}" for name, _gds, state, count in rows
                       if state == "kept" and name.startswith("M"))
+    problems = []
     if offending:
         shapes = ", ".join(f"{count} shape{'s' if count != 1 else ''} on {name}" for name, count in offending)
         cell_count = f"{len(offending_cells)} cell" + ("s" if len(offending_cells) != 1 else "")
-        fail(f"{shapes} in {cell_count} of {os.path.basename(arguments.gds)}"
-             f" (report {report_path}, {seconds:.1f} s)")
-    print(f"check_stack: PASS  no shape above M7 in {os.path.basename(arguments.gds)}, {metals}"
-          f" (report {report_path}, {seconds:.1f} s)")
+        problems.append(f"{shapes} in {cell_count}")
+    if foreign:
+        layers = ", ".join(f"{flat_pairs[pair]} shape{'s' if flat_pairs[pair] != 1 else ''} on {pair[0]}/{pair[1]}"
+                           for pair in foreign)
+        problems.append(f"{layers}, outside the layer table {table_path}")
+    if problems:
+        fail(f"{os.path.basename(arguments.gds)}: {'; '.join(problems)} (report {report_path}, {seconds:.1f} s)")
+    print(f"check_stack: PASS  no shape above M7 and none off the layer table in {os.path.basename(arguments.gds)},"
+          f" {metals} (report {report_path}, {seconds:.1f} s)")
 
 
 if __name__ == "__main__":
