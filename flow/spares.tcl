@@ -137,7 +137,6 @@ proc place_row {island contents x y row_orient} {
             }
             if {$kind eq "tielo"} { [$inst findITerm L] connect $low }
             if {$kind eq "tiehi"} { [$inst findITerm H] connect $high }
-            $inst setDoNotTouch 1
         }
     }
 }
@@ -177,12 +176,17 @@ for {set row 0} {$row < $rows} {incr row} {
         set upper_y [expr {$y + $site_height}]
         place_row $island $lower_row $x $y [dict get $orient $y]
         place_row $island $upper_row $x $upper_y [dict get $orient $upper_y]
-        $low setDoNotTouch 1
-        $high setDoNotTouch 1
         dict set free $y [take [dict get $free $y] $start [expr {$start + $need}]]
         dict set free $upper_y [take [dict get $free $upper_y] $start [expr {$start + $need}]]
     }
 }
 
+# Supplies first: global_connect skips don't-touch cells.
 global_connect
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+foreach net [$block getNets] {
+    if {[string match spare_* [$net getName]]} { $net setDoNotTouch 1 }
+}
 utl::info FLW 1303 [format "%d spare islands placed, at most %.1f um from their grid points" $island $worst]

@@ -283,6 +283,13 @@ foreach inst $spares {
 # Odb calls FIXED FIRM. LOCKED is accepted too: it holds a cell as firmly
 # and is written to DEF as FIXED.
 foreach inst $spares {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ni {POWER GROUND}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getName] ni {VDD VSS}} {
+            fault placement "[$inst getName]/[[$iterm getMTerm] getName] not on VDD or VSS"
+        }
+    }
     set status [$inst getPlacementStatus]
     if {$status ni {FIRM LOCKED}} { fault placement "[$inst getName] is $status, not FIXED" }
     if {![$inst isDoNotTouch]} { fault dont_touch "[$inst getName] not don't-touch" }

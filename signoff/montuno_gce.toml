@@ -9,7 +9,7 @@ odb   = "build/flow/base/results/asap7/montuno_gce/base/6_final.odb"
 gds   = "build/flow/base/results/asap7/montuno_gce/base/6_final.gds"
 
 # ----------------------------------------------------------------------------
-# Release 1.1 goals of the clock tree
+# Release goals of the clock tree, kept from release 1.1
 # ----------------------------------------------------------------------------
 
 # Setup margin of 5% of the core_clk period at SS in functional mode
@@ -26,3 +26,8 @@ min    = 0.005
 [[goal]]
 figure = "clock_power_mw"
 max    = 6.214
+
+# Skew of the balanced sinks
+[[goal]]
+figure = "clock_skew_ns"
+max    = 0.080
