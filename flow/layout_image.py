@@ -21,6 +21,7 @@ styles = {
     "die":      (0x000000, 0xFFFFFF, 1),
     "cell":     (0x2E75B6, 0x9DC3E6, 0),
     "macro":    (0x7F6000, 0xFFE699, 0),
+    "spare":    (0xC000C0, 0xFF00FF, 0),
     "blockage": (0xC00000, 0xF4B183, 2),
     "pin":      (0xC00000, 0xC00000, 0),
     "supply":   (0x548235, 0x548235, 0),

@@ -27,6 +27,8 @@ foreach inst [$block getInsts] {
         emit $channel macro [$inst getBBox]
     } elseif {[regexp {^(TAP|FILLER|DECAP)} [$master getName]]} {
         continue
+    } elseif {[string match spare_* [$inst getName]]} {
+        emit $channel spare [$inst getBBox]
     } else {
         emit $channel cell [$inst getBBox]
     }
