@@ -42,6 +42,7 @@ R18    c67938f      sign-off (FAIL)  -7.6 ps      -28.7 ps    -4.7 ps     0     
 R19    11269a8      sign-off (open)  +12.4 ps     0 ps        +3.6 ps     0         0      44,097 cells placed
 R20    e7fbe8d      global route     +29.7 ps     n/a         +10.0 ps    0         n/a    43,908 cells at CTS
 R21    fa6787d      sign-off         +49.7 ps     0 ps        +5.0 ps     0         0      44,129 cells placed
+R23    618b479      placement        n/a          n/a         n/a         n/a       n/a    882 spares in 42 islands
 =====  ===========  ===============  ===========  ==========  ==========  ========  =====  =================
 
 2. Records
@@ -65,6 +66,7 @@ R21    fa6787d      sign-off         +49.7 ps     0 ps        +5.0 ps     0     
 * ``R16.rst`` : clock ECO on the kernel stores' SRAM clock pins, fitted timing views (release 1.0.1)
 * ``R19.rst`` : copies' test-enable tree, repair margins, port hold padding; R20's shorter fabric_clk tree
 * ``R21.rst`` : SRAM input hold padding and a 50 ps setup margin, to sign-off
+* ``R23.rst`` : spare islands placed before placement
 * ``VIEWS.rst`` : hand-off views of R11 and their read-back
 
 3. Recorded figures
