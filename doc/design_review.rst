@@ -462,8 +462,8 @@ change can show stay open in the last column.
        repair splits tie nets, and buffer removal can take the spare
        buffer.
      - Major
-     - Spares are made in the placement's first step, after the tie repair,
-       and are marked don't-touch in the same step.
+     - Spares are made after global placement, after the tie repair and
+       before buffer removal, and are marked don't-touch in the same step.
      - ``make spare-cells``; R22
    * - S11
      - The unclocked spare flip-flops could show as unconstrained endpoints.

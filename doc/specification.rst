@@ -707,8 +707,8 @@ its own extracted layout.
 
 The block carries spare cells so that a fault found after tape-out can be
 fixed in metal alone. They stand in small islands spread over the core,
-each holding every spare kind, and are placed and fixed before the logic is
-placed.
+each holding every spare kind, and are placed and fixed once the logic has
+been placed globally, before it is legalized.
 
 12.1 Kinds
 ----------
@@ -789,6 +789,13 @@ taps, macro halos and the keep-out, so a target on an SRAM moves to the
 channel beside it, by 12.0 um at most on the release 1.1 floorplan. Placed
 so on that floorplan, every logic cell of release 1.1 has each kind within
 35.3 um.
+
+The islands go in after global placement, and the legalizer then moves the
+cells that lie under them. Placed before global placement (run R25), the
+islands changed the whole placement: before the tree stage's repair, setup
+at SS read -136.9 ps against release 1.1's -81.7 ps, and the repair
+stopped at +5.1 ps against +40.7 ps. Placed after it, the global placement
+is release 1.1's own.
 
 The 42 islands cover 107.2 um2, which is 1.57% of the 6,843.7 um2 of
 standard cells of release 1.1 (release 1.2 allows 2%) and raises the core's

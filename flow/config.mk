@@ -63,8 +63,7 @@ export FASTROUTE_TCL         = $(PROJECT_DIR)/flow/fastroute.tcl
 # Placement
 ################################################################################
 
-export PLACE_DENSITY                = 0.45
-export SKIP_REPORT_METRICS          = 1
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/spares.tcl
-export POST_GLOBAL_PLACE_TCL        = $(PROJECT_DIR)/flow/scan_stitch.tcl
-export POST_RESIZE_TCL              = $(PROJECT_DIR)/flow/scan_enable_tree.tcl
+export PLACE_DENSITY         = 0.45
+export SKIP_REPORT_METRICS   = 1
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/after_global_place.tcl
+export POST_RESIZE_TCL       = $(PROJECT_DIR)/flow/scan_enable_tree.tcl

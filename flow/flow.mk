@@ -42,7 +42,7 @@ SYNTH_INPUTS     = $(FLOW_STAMPS)/platform.sha256 flow/config.mk constraints/fun
 SCAN_INPUTS      = $(FLOW_STAMPS)/synth.sha256 flow/scan_swap.tcl
 FLOORPLAN_INPUTS = $(FLOW_STAMPS)/scan.sha256 flow/floorplan.tcl flow/regions.tcl flow/pins.tcl \
                    flow/macro_place.tcl flow/pdn.tcl flow/supply_pins.tcl flow/fastroute.tcl
-PLACE_INPUTS     = $(FLOW_STAMPS)/floorplan.sha256 flow/spares.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/supply_connect.tcl
+PLACE_INPUTS     = $(FLOW_STAMPS)/floorplan.sha256 flow/after_global_place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/supply_connect.tcl
 
 ################################################################################
 # Stages

@@ -1,5 +1,5 @@
 ################################################################################
-# spares.tcl : spare cell islands, fixed before placement
+# spares.tcl : spare cell islands, fixed before legalization
 ################################################################################
 
 # The flow sources this inside a procedure, so the names that the procedures
@@ -98,8 +98,10 @@ proc block_box {box} {
     }
 }
 
+# The logic is only globally placed here, and the legalizer moves it off the
+# islands, so only fixed cells (taps and macros) and blockages take sites.
 foreach inst [$block getInsts] {
-    if {[$inst isPlaced]} { block_box [$inst getBBox] }
+    if {[$inst isFixed]} { block_box [$inst getBBox] }
 }
 foreach blockage [$block getBlockages] { block_box [$blockage getBBox] }
 
