@@ -78,7 +78,10 @@ eco: route
 
 .PHONY: do-eco
 do-eco:
-	rm -f $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_4_eco_*.odb $(ECO_STATUS)
+	rm -f $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_4_eco_*.odb $(ECO_STATUS) $(FLOW_RESULTS)/5_4_eco.spef*
+	ECO_STEP=extract ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_eco_0.odb $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_extract
+	test -f $(FLOW_RESULTS)/5_4_eco.spef.source
+	rm -f $(ECO_STATUS)
 	ECO_STEP=balance ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_eco_0.odb $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_0
 	test -f $(FLOW_RESULTS)/5_4_eco_0.odb -a -f $(ECO_STATUS)
 	rm -f $(FLOW_RESULTS)/5_4_eco_vt.swaps

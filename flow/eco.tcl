@@ -1,24 +1,36 @@
 ################################################################################
-# eco.tcl : one balance or repair round on the routed block
+# eco.tcl : one ECO step on the routed block
 ################################################################################
 
-# Each round is a session of its own, started by the ECO stage's recipe
-# with ECO_STEP (balance or repair), ECO_INPUT and ECO_OUTPUT, databases in
-# the results folder.  In one session, a repair after a round's detailed
-# route stopped with RSZ-0074 (R12: no tree from the global routes of a net
-# whose pins the balance had moved).
+# Each step is a session of its own, started by the ECO stage's recipe
+# with ECO_STEP, ECO_INPUT and ECO_OUTPUT, databases in the results folder.
+# In one session, a repair after a round's detailed route stopped with
+# RSZ-0074 (R12: no tree from the global routes of a net whose pins the
+# balance had moved).
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PROJECT_DIR)/flow/backend_report.tcl
 load_design $::env(ECO_INPUT) 5_route.sdc
 
 set block [ord::get_db_block]
 set step $::env(ECO_STEP)
+set input $::env(RESULTS_DIR)/$::env(ECO_INPUT)
 set output $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
 set_propagated_clock [all_clocks]
+
+# Database files are known by name, size and time, so that an extraction
+# can be matched with the database that it was made on.
+proc file_key {path} {
+    return [list [file tail $path] [file size $path] [file mtime $path]]
+}
+set input_key [file_key $input]
 
 # Cells that the tree, repair and fill steps added have supply pins on no
 # net until they are tied (R08 at global route: 20,710 such pins).
 global_connect
+
+# Spare cells
+set spares [get_cells -quiet spare_*]
+if {[llength $spares] > 0} { set_dont_touch $spares }
 
 # The threshold-voltage swaps that the vt step chose on the extracted block
 # in a session of its own (see below) go in before the database is written,
@@ -42,7 +54,13 @@ if {$step eq "vt_apply"} {
 
 # extract_parasitics drops the router's patches from the database, so the
 # routed database is written first; a round that changes it writes it again.
-write_db $output
+# The extract step only writes the extraction of its input.
+if {$step ne "extract"} {
+    write_db $output
+    set wires_key [file_key $output]
+} else {
+    set wires_key $input_key
+}
 
 ################################################################################
 # Extracted timing
@@ -58,6 +76,12 @@ set spef $::env(RESULTS_DIR)/5_4_eco.spef
 proc extracted_timing {label} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $::spef
+    set stamp [open $::spef.source w]
+    puts $stamp $::wires_key
+    close $stamp
+    read_extraction $label
+}
+proc read_extraction {label} {
     foreach scene [sta::scenes] { read_spef -corner $scene $::spef }
     backend_report $label
     # The fanout count is left out: sta::max_fanout_violation_count crashed
@@ -65,7 +89,26 @@ proc extracted_timing {label} {
     utl::info FLW 984 [format "%s: %d slew and %d capacitance violations" $label \
                            [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
-extracted_timing "ECO $step start"
+
+# A step that edits the routed block times it from the extraction that an
+# earlier session wrote of its input, and extracts nothing before its own
+# route.  extract_parasitics rewrites the wire of every net in the session
+# (R22: all 45,555 on R21's block), and the detailed router then took the
+# kept wires for unrouted and routed every net again over them (R09, R21).
+if {$step in {balance hold_pad repair}} {
+    set source_key {}
+    if {[file exists $spef.source]} {
+        set stamp [open $spef.source]
+        set source_key [string trim [read $stamp]]
+        close $stamp
+    }
+    if {$source_key ne $input_key} {
+        utl::error FLW 975 "ECO $step: $spef is not of $::env(ECO_INPUT); run the extract step on it first"
+    }
+    read_extraction "ECO $step start"
+} else {
+    extracted_timing "ECO $step start"
+}
 
 # Output ports that a register drives with no buffer between.  The flow's
 # port buffering skips ports that are tied at synthesis, such as the scan
@@ -162,22 +205,86 @@ proc legalize {before} {
     return $changed
 }
 
-# Every signal net is routed again along the global route's guides.  With
-# only the touched nets' wires removed (R09, on R08's database), the
-# detailed router routed every net that has a guide over the kept wires,
-# and its first iteration ended with 1,451,733 violations; R08's own first
-# iteration, from no wires, ended with 13,482.
-proc route_again {label {global incremental}} {
-    global route_args
-    set block [ord::get_db_block]
-    set rerouted 0
-    foreach net [$block getNets] {
+# Nets are recorded by their pins and ports, so that a net counts as
+# changed when it is new or gains or loses one.
+proc net_pins {} {
+    set pins {}
+    foreach net [[ord::get_db_block] getNets] {
         if {[$net isSpecial]} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr rerouted
+        set names {}
+        foreach iterm [$net getITerms] { lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+        foreach bterm [$net getBTerms] { lappend names [$bterm getName] }
+        dict set pins [$net getName] [lsort $names]
+    }
+    return $pins
+}
+
+# Signal nets that are new, gained or lost a pin, or reach a new, resized
+# or moved cell.
+proc changed_nets {cells pins} {
+    set changed {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        set name [$net getName]
+        set names {}
+        set moved 0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set cell [$inst getName]
+            lappend names $cell/[[$iterm getMTerm] getName]
+            if {![dict exists $cells $cell] ||
+                [dict get $cells $cell] ne [list [[$inst getMaster] getName] [$inst getLocation]]} { set moved 1 }
         }
+        foreach bterm [$net getBTerms] { lappend names [$bterm getName] }
+        if {$moved || ![dict exists $pins $name] || [dict get $pins $name] ne [lsort $names]} {
+            lappend changed $net
+        }
+    }
+    return $changed
+}
+
+# Fill cells are recorded before they are removed.  filler_placement takes
+# no account of fill cells already placed, so the block is filled afresh
+# after the route, and each new fill cell that lands where an old one of
+# the same master stood takes that one's name.
+proc fill_places {} {
+    set fill {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] ne "CORE_SPACER"} continue
+        dict set fill [list [$master getName] {*}[$inst getLocation]] [$inst getName]
+    }
+    return $fill
+}
+
+proc fill_again {fill} {
+    set prefix FILLER_[file rootname $::env(ECO_OUTPUT)]_
+    filler_placement -prefix $prefix $::env(FILL_CELLS)
+    set kept 0
+    set added 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match $prefix* [$inst getName]]} continue
+        set key [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        if {[dict exists $fill $key]} {
+            $inst rename [dict get $fill $key]
+            incr kept
+        } else {
+            incr added
+        }
+    }
+    utl::info FLW 976 "fill: $kept of [dict size $fill] cells back in place, $added new"
+}
+
+# Only the changed nets lose their wires.  The incremental global route
+# gives every net a guide, but the detailed router takes a net with wires
+# as routed and routes only the others in its first iterations, as long as
+# no extraction has rewritten the wires in the session (see above).
+proc route_changed {label cells pins fill {global incremental}} {
+    global route_args
+    set changed [changed_nets $cells $pins]
+    foreach net $changed {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
     if {$global eq "incremental"} {
         global_route -end_incremental -allow_congestion \
@@ -192,7 +299,7 @@ proc route_again {label {global incremental}} {
         global_route -allow_congestion -congestion_iterations 30 -verbose \
             -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
     }
-    utl::info FLW 982 "$label: $rerouted signal nets routed again"
+    utl::info FLW 982 "$label: [llength $changed] signal nets routed again"
     detailed_route {*}$route_args
 
     # Rerouted nets can break the antenna rules again.
@@ -204,10 +311,11 @@ proc route_again {label {global incremental}} {
     }
     check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
 
-    filler_placement $::env(FILL_CELLS)
+    fill_again $fill
     global_connect
     check_placement
     write_db $::output
+    set ::wires_key [file_key $::output]
     extracted_timing $label
 }
 
@@ -247,15 +355,16 @@ if {$step eq "balance"} {
         variable move_allowance 5.0
         variable aim_allowance 20.0
     }
+    set cells [cell_places]
+    set nets [net_pins]
+    set fill [fill_places]
     remove_fillers
     global_route -start_incremental
     source $::env(PROJECT_DIR)/flow/cts_balance.tcl
     if {$::balance::moved_pins > 0} {
-        route_again "ECO balance"
+        route_changed "ECO balance" $cells $nets $fill
     } else {
-        # The database written before the extraction stands: written again
-        # now, it would lose the router's patches, which the extraction
-        # drops (R13: 16,725 minimum-area faults at sign-off).
+        # The database written at the start stands.
         global_route -end_incremental -allow_congestion
     }
 }
@@ -267,7 +376,9 @@ if {$step eq "balance"} {
 # Slew and capacitance first, then setup and hold with the flow's margins,
 # on every failing endpoint (R09 repaired the worst tenth and kept -14.8 ps).
 if {$step eq "repair"} {
-    set before [cell_places]
+    set cells [cell_places]
+    set nets [net_pins]
+    set fill [fill_places]
     remove_fillers
 
     # No global routes are loaded ahead of the repair.  The routes read back
@@ -289,8 +400,8 @@ if {$step eq "repair"} {
     repair_timing_helper -setup -skip_buffering -skip_buffer_removal
     if {[lindex [worst_slacks] 1] < 0} { repair_timing_helper -hold }
     buffer_outputs
-    utl::info FLW 981 "[legalize $before] cells new, resized or moved by the ECO"
-    route_again "ECO repair" afresh
+    utl::info FLW 981 "[legalize $cells] cells new, resized or moved by the ECO"
+    route_changed "ECO repair" $cells $nets $fill afresh
 }
 
 ################################################################################
@@ -303,15 +414,15 @@ if {$step eq "repair"} {
 # u_sequencer.chain_high_q[1][203] to chain_high_q[1][199], +3.6 ps, between
 # two gate copies' leaves 48 ps apart at FF, with no SLVT cell on the path
 # and no capture tree buffer whose swap kept setup).  Only the new buffers
-# are placed.  The block is then routed again along the incremental global
-# route, as after the balance: with only the changed nets' wires removed,
-# the router's first iteration on R21 reached 1,179,667 violations at 80%.
-# The buffers are named hold_eco<N> and count as hold buffers.
+# are placed, and only their nets are routed again.  The buffers are named
+# hold_eco<N> and count as hold buffers.
 if {$step eq "hold_pad"} {
     set ::setup_target 45.5
     set ::hold_target  5.0
     set fast [lindex [sta::scenes] end]
-    set before [cell_places]
+    set cells [cell_places]
+    set nets [net_pins]
+    set fill [fill_places]
     set added 0
     set pins {}
     foreach end [find_timing_paths -path_delay min -scenes $fast -slack_max $::hold_target \
@@ -336,8 +447,8 @@ if {$step eq "hold_pad"} {
     }
     utl::info FLW 977 "$added hold buffers added on the routed block"
     if {$added > 0} {
-        utl::info FLW 981 "[legalize $before] cells new, resized or moved by the ECO"
-        route_again "ECO hold_pad"
+        utl::info FLW 981 "[legalize $cells] cells new, resized or moved by the ECO"
+        route_changed "ECO hold_pad" $cells $nets $fill
     } else {
         global_route -end_incremental -allow_congestion
     }
