@@ -93,8 +93,11 @@ proc read_extraction {label} {
 # A step that edits the routed block times it from the extraction that an
 # earlier session wrote of its input, and extracts nothing before its own
 # route.  extract_parasitics rewrites the wire of every net in the session
-# (R22: all 45,555 on R21's block), and the detailed router then took the
-# kept wires for unrouted and routed every net again over them (R09, R21).
+# as one path through its vias, without the router's patches (R22: all
+# 45,555 on R21's block).  The detailed router does not read such wires
+# back as they were, and the kept nets turned into shorts, off-direction
+# wires and bare via pads: 1,179,667 violations at 80% of the first
+# iteration for one hold buffer on R21, and none without the extraction.
 if {$step in {balance hold_pad repair}} {
     set source_key {}
     if {[file exists $spef.source]} {
@@ -395,7 +398,11 @@ if {$step eq "repair"} {
     # Setup is repaired by sizing, Vt and pin swaps only.  Rebuffering still
     # took its trees from the global router and crashed in
     # GlobalRouter::getPinGridPositions (R13, signal 11).  Hold buffers go in
-    # only where hold fails, with the flow's margin.
+    # only where hold fails, with the flow's margin.  Both failures come
+    # without any extraction too (R22, on R21's database): the resizer takes
+    # the guides in the database for global routes, and crashes where no
+    # global route is set up in the session, or finds a net whose guides
+    # miss its driver's pin (scan_enable_net_459, RSZ-0074).
     set ::env(SKIP_GATE_CLONING) 1
     repair_timing_helper -setup -skip_buffering -skip_buffer_removal
     if {[lindex [worst_slacks] 1] < 0} { repair_timing_helper -hold }
