@@ -76,10 +76,13 @@ set spef $::env(RESULTS_DIR)/5_4_eco.spef
 proc extracted_timing {label} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $::spef
+    stamp_extraction
+    read_extraction $label
+}
+proc stamp_extraction {} {
     set stamp [open $::spef.source w]
     puts $stamp $::wires_key
     close $stamp
-    read_extraction $label
 }
 proc read_extraction {label} {
     foreach scene [sta::scenes] { read_spef -corner $scene $::spef }
@@ -108,6 +111,8 @@ if {$step in {balance hold_pad repair}} {
     if {$source_key ne $input_key} {
         utl::error FLW 975 "ECO $step: $spef is not of $::env(ECO_INPUT); run the extract step on it first"
     }
+    # The database written above has the same wires.
+    stamp_extraction
     read_extraction "ECO $step start"
 } else {
     extracted_timing "ECO $step start"

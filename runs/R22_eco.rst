@@ -21,8 +21,8 @@ router does not: a net with wires counts as routed, and its first three
 iterations route only the others.  What breaks the kept wires is the
 extraction that each ECO session ran before its edits.
 ``extract_parasitics`` rewrites the wire of every net in the session's
-database (all 45,555 on R21's block), as one path through its vias and
-without the router's patches.  For ``_00002_``, before and after::
+database (all 45,555 on R21's block changed length and size), as one path
+through its vias and without the router's patches.  For ``_00002_``, before and after::
 
     + ROUTED M3 ( 103113 63369 ) ( * 63495 )
       NEW M2 ( 101817 63369 ) ( 103113 * )
@@ -44,10 +44,10 @@ edit on the same database, with the extraction and without it (``-droute_end_ite
               Short 531532, Rect Only 504210, Min Area 211953, ...
     without:  [INFO DRT-0199]   Number of violations = 0.
 
-The first figure is R21's trial to the violation.  The kept nets' own
-markers in the first (``Min Area`` on 28 x 18 nm via pads of
-``tile_desc[4]``, ``Short`` of ``net7584`` with VDD on M2) belong to nets
-that were not touched.
+The figure at 80% is the one of R21's own trial, to the violation.  The
+markers of the run with the extraction name nets that the edit did not
+touch, such as ``Min Area`` on 28 x 18 nm via pads of ``tile_desc[4]`` and
+a ``Short`` of ``net7584`` with VDD on M2.
 
 2. Fix
 ======
