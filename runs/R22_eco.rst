@@ -94,7 +94,9 @@ moved it to +49.7 ps.
 
 Fifty hold buffers (the hold target raised to 10 ps for the trial, 100 nets
 routed again): pin access 14:55, violations 43, 2, 2, 0, detailed routing
-14:06, no antenna violation; 91,620 fill cells back in place and 170 new::
+14:06, no antenna violation; 91,620 fill cells back in place and 170 new.
+The frozen check passed with nets_rerouted 102, cells_added 50,
+cells_moved 0 and cells_removed 0::
 
     [INFO FLW-0990] ECO hold_pad slow: setup WNS 46.8 ps TNS 0.0 ps, hold WNS 26.2 ps
     [INFO FLW-0990] ECO hold_pad fast: setup WNS 191.3 ps TNS 0.0 ps, hold WNS 9.7 ps
@@ -145,8 +147,10 @@ The repair rounds stay off.
   not run; each step was run alone.  The balance step with moved pins and
   the repair step with its fresh global route route only the changed nets
   by the same procedure, untested.
-* Sign-off ran only ``frozen`` and ``routing`` (ROUTING_RESULT) on the
-  trial databases; no other check, and no finished database.
+* Sign-off ran only ``frozen`` and ``routing`` on the trial databases;
+  no other check, and no finished database.  ``routing`` passed on both
+  trial databases: 0 of 45,558 (one buffer) and 45,607 (fifty) signal
+  nets open, 0 shorts, 0 violations.
 * In the fifty-buffer case the frozen check counted 102 nets rerouted for
   100 changed: the router's later iterations moved two neighbours, not
   named here.
