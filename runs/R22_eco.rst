@@ -105,6 +105,17 @@ The two sessions of the one-buffer and fifty-buffer cases ran side by side
 on a machine shared with other flows: 25 and 33 minutes from start to the
 last report, against R21's 38 minutes of detailed routing alone.
 
+The whole stage, ``make do-eco`` from R21's ``5_3_fillcell.odb`` (extract,
+balance, vt, vt_apply and hold_pad), then ran in 28 minutes.  Its steps
+read as R21's did (balance start: setup +40.2 ps, hold +3.6 ps, 5 slew
+violations; 0 clock pins moved; 8 swaps), the hold step routed 2 nets with
+no violation after the first iteration, and the frozen check of its
+``5_route.odb`` against ``5_3_fillcell.odb`` passed::
+
+    cells_added 1, cells_removed 0, cells_resized 8, cells_moved 0, nets_rerouted 2
+    [INFO FLW-0990] ECO hold_pad slow: setup WNS 46.7 ps TNS 0.0 ps, hold WNS 25.1 ps
+    [INFO FLW-0990] ECO hold_pad fast: setup WNS 191.2 ps TNS 0.0 ps, hold WNS 5.5 ps
+
 4. Repair rounds
 ================
 
@@ -143,10 +154,9 @@ The repair rounds stay off.
 5. Not checked
 ==============
 
-* The whole ``make do-eco`` (extract, balance, vt, vt_apply, hold_pad) did
-  not run; each step was run alone.  The balance step with moved pins and
-  the repair step with its fresh global route route only the changed nets
-  by the same procedure, untested.
+* The balance step with moved pins and the repair step with its fresh
+  global route remove the wires of only the changed nets by the same
+  procedure; neither case was run.
 * Sign-off ran only ``frozen`` and ``routing`` on the trial databases;
   no other check, and no finished database.  ``routing`` passed on both
   trial databases: 0 of 45,558 (one buffer) and 45,607 (fifty) signal
