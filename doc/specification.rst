@@ -618,12 +618,13 @@ about 40 ps, the branch level about 40 ps and the leaf with its wires about
 four loads, so its registers are reached in about 290 to 320 ps. The spread comes from the wire lengths between levels,
 about 10 ps at the trunk, 20 ps at the branches and 20 ps at the leaves
 after the balance, and the estimate of the built tree gives 268 to 324 ps
-at the registers (56 ps of skew). ``fabric_clk``'s trunk clusters its six
-branches by count alone, with no span, so that it is one node: every
-``scan_en`` path counts from 300 ps after ``fabric_clk``'s mean arrival
-(section 10), and with the 50 um span its trunk took three levels and a
-mean arrival of 253.4 ps at SS on estimated wires (R19), against 216.9 ps
-with one node (R20).
+at the registers (56 ps of skew). ``fabric_clk``'s trunk is one node that
+drives all of its six to eight branches, with no span: every ``scan_en``
+path counts from 300 ps after ``fabric_clk``'s mean arrival (section 10).
+With the 50 um span its trunk took three levels and a mean arrival of
+253.4 ps at SS on estimated wires (R19), with four branches a node two
+levels and 216.9 ps (R20), and with seven branches, two levels and
+232.0 ps (R26).
 
 The port budgets count from each clock's mean arrival at its registers, and
 the registers on port paths (from data inputs, to outputs, scan ports

@@ -23,11 +23,13 @@ set ::tree::branch_size   8
 set ::tree::branch_span   50
 set ::tree::trunk_size    4
 
-# fabric_clk's 309 sinks take 6 branches, which the 50 um trunk span spread
-# over three trunk levels: 253 ps to its registers at SS in R19, and every
-# scan_en path counts from that mean arrival.  Its trunk clusters by count
-# alone, which leaves one trunk node.
+# fabric_clk's 309 sinks take 6 or 7 branches, and every scan_en path counts
+# from their mean arrival.  The 50 um trunk span spread them over three trunk
+# levels (R19: 253 ps at SS), and four loads a node still gave two (R26:
+# 232 ps, with scan enables the worst paths).  Its trunk is one node over
+# every branch.
 set ::tree::trunk_spans [dict create fabric_clk 1e9]
+set ::tree::trunk_sizes [dict create fabric_clk 8]
 
 # A spread group of sinks keeps at least this many together up to twice the
 # leaf span, since a lightly loaded leaf runs early.
@@ -346,8 +348,12 @@ proc ::tree::trunk {drivers root_net} {
     variable trunk_size
     variable branch_span
     set span $branch_span
+    set size $trunk_size
     if {[dict exists $::tree::trunk_spans [$root_net getName]]} {
         set span [dict get $::tree::trunk_spans [$root_net getName]]
+    }
+    if {[dict exists $::tree::trunk_sizes [$root_net getName]]} {
+        set size [dict get $::tree::trunk_sizes [$root_net getName]]
     }
     while {[llength $drivers] > 1} {
         set members {}
@@ -357,7 +363,7 @@ proc ::tree::trunk {drivers root_net} {
                 [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
         }
         set level {}
-        foreach cluster [bisect $members $trunk_size $span] {
+        foreach cluster [bisect $members $size $span] {
             set driver [driver trunk {*}[centroid $cluster]]
             foreach member $cluster { attach [lindex $member 0] [output_net $driver] }
             lappend level $driver

@@ -428,16 +428,23 @@ if {$step eq "repair"} {
 # and no capture tree buffer whose swap kept setup).  Only the new buffers
 # are placed, and only their nets are routed again.  The buffers are named
 # hold_eco<N> and count as hold buffers.
+#
+# The step picks endpoints up to 3.5 ps above the target.  In R21 the new
+# route after the step moved hold at FF by up to 3.5 ps on the endpoints
+# that had been under 12 ps (sign-off before and after the step), and
+# left the next endpoint, chain_high_q[1][231] at its scan input, on the
+# target itself (+5.002 ps).
 if {$step eq "hold_pad"} {
     set ::setup_target 45.5
     set ::hold_target  5.0
+    set hold_spread    3.5
     set fast [lindex [sta::scenes] end]
     set cells [cell_places]
     set nets [net_pins]
     set fill [fill_places]
     set added 0
     set pins {}
-    foreach end [find_timing_paths -path_delay min -scenes $fast -slack_max $::hold_target \
+    foreach end [find_timing_paths -path_delay min -scenes $fast -slack_max [expr {$::hold_target + $hold_spread}] \
                      -group_path_count 50 -endpoint_path_count 1 -sort_by_slack] {
         lappend pins [list [get_full_name [[$end vertex] pin]] [sta::time_sta_ui [$end slack]]]
     }
