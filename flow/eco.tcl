@@ -96,7 +96,7 @@ proc read_extraction {label} {
 # A step that edits the routed block times it from the extraction that an
 # earlier session wrote of its input, and extracts nothing before its own
 # route.  extract_parasitics rewrites the wire of every net in the session
-# as one path through its vias, without the router's patches (R22: all
+# as one path through its vias, without the router's patches (R24: all
 # 45,555 on R21's block).  The detailed router does not read such wires
 # back as they were, and the kept nets turned into shorts, off-direction
 # wires and bare via pads: 1,179,667 violations at 80% of the first
@@ -404,7 +404,7 @@ if {$step eq "repair"} {
     # took its trees from the global router and crashed in
     # GlobalRouter::getPinGridPositions (R13, signal 11).  Hold buffers go in
     # only where hold fails, with the flow's margin.  Both failures come
-    # without any extraction too (R22, on R21's database): the resizer takes
+    # without any extraction too (R24, on R21's database): the resizer takes
     # the guides in the database for global routes, and crashes where no
     # global route is set up in the session, or finds a net whose guides
     # miss its driver's pin (scan_enable_net_459, RSZ-0074).

@@ -43,6 +43,7 @@ R19    11269a8      sign-off (open)  +12.4 ps     0 ps        +3.6 ps     0     
 R20    e7fbe8d      global route     +29.7 ps     n/a         +10.0 ps    0         n/a    43,908 cells at CTS
 R21    fa6787d      sign-off         +49.7 ps     0 ps        +5.0 ps     0         0      44,129 cells placed
 R23    618b479      placement        n/a          n/a         n/a         n/a       n/a    882 spares in 42 islands
+R24    a87c051      ECO trials       +46.7 ps     n/a         +5.5 ps     n/a       0      one buffer, 2 nets rerouted
 R25    b23d847      global route     -12.5 ps     n/a         n/a         n/a       n/a    44,980 cells at CTS
 =====  ===========  ===============  ===========  ==========  ==========  ========  =====  =================
 
@@ -68,6 +69,7 @@ R25    b23d847      global route     -12.5 ps     n/a         n/a         n/a   
 * ``R19.rst`` : copies' test-enable tree, repair margins, port hold padding; R20's shorter fabric_clk tree
 * ``R21.rst`` : SRAM input hold padding and a 50 ps setup margin, to sign-off
 * ``R23.rst`` : spare islands placed before placement
+* ``R24.rst`` : the ECO stage routes only the nets it changes, on R21's databases
 * ``R25.rst`` : first release 1.2 build, islands before global placement
 * ``VIEWS.rst`` : hand-off views of R11 and their read-back
 

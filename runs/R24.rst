@@ -1,9 +1,9 @@
 .. ============================================================================
-.. R22_eco.rst : ECO stage routing only its changed nets
+.. R24.rst : ECO stage routing only its changed nets
 .. ============================================================================
 
 =====================================================
-R22 : the ECO stage routes only the nets it changes
+R24 : the ECO stage routes only the nets it changes
 =====================================================
 
 Trials of ``flow/eco.tcl`` on copies of R21's databases in a scratch build
@@ -73,7 +73,7 @@ of the same master stood takes that one's name.
 One hold buffer (R21's case, ``chain_high_q[1][199]/D``):
 
 ============================  ====================  ====================
-                              R21 (every net)       R22 (changed nets)
+                              R21 (every net)       R24 (changed nets)
 ============================  ====================  ====================
 Nets routed again (FLW-0982)  45,555                2
 Pin access                    14:06                 11:59
@@ -119,7 +119,7 @@ no violation after the first iteration, and the frozen check of its
 4. Repair rounds
 ================
 
-The extraction is not what breaks the repair.  On R22's one-buffer
+The extraction is not what breaks the repair.  On R24's one-buffer
 database (``5_4_eco_h1.odb``), timed from its extraction read back,
 ``repair_timing -setup -setup_margin 80`` was run after
 ``global_route -start_incremental``, with an extraction in the session and
