@@ -54,7 +54,10 @@ route: grt
 	  $(BACKEND_ORFS) do-5_2_route do-5_3_fillcell do-5_route.sdc
 
 # The ECO stage writes 5_route.odb, which the finishing steps read.  Its
-# first round balances the port registers on extracted wires; repair rounds
+# extract step writes the parasitics of the routed block in a session of its
+# own, since an extraction rewrites every wire of the session's database and
+# the detailed router would then route every net again over them (R24).
+# Its first round balances the port registers on those wires; repair rounds
 # follow, each in a session of its own on the last round's database, until
 # nothing is missed, a round does not improve the worst slack or ECO_ROUNDS
 # have run.  The best round's database is kept.  ORFS's run target pipes its
@@ -66,8 +69,9 @@ route: grt
 # step chooses threshold-voltage swaps on the extracted block, which change
 # no wire, and the vt_apply step puts them into round 0's database in a
 # session of its own (flow/eco.tcl).  The hold_pad step then buffers the
-# hold paths that the swaps leave under the release target and routes the
-# block again.
+# hold paths that the swaps leave near the release target and routes only
+# the nets that it changed.  The repair rounds still fail as above without
+# any extraction in the session (R24).
 ECO_ROUNDS ?= 0
 ECO_RUN     = $(BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
 ECO_STATUS  = $(FLOW_RESULTS)/5_4_eco.status
@@ -205,8 +209,16 @@ SIGNOFF_FLAGS ?=
 signoff-run: finish
 	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
+# The ECO stage's output against the routed database it started from, by
+# sign-off's frozen check in a configuration of its own.
+ECO_FROZEN_OUT ?= build/signoff_eco_frozen
+
+.PHONY: eco-frozen
+eco-frozen: eco
+	$(SIGNOFF) run signoff/eco_frozen.toml --only frozen --out $(ECO_FROZEN_OUT)
+
 own-checks: finish
-	$(MAKE) --no-print-directory -k xsim check-stack scan-shift clock-tree hold-buffers clock-structure \
+	$(MAKE) --no-print-directory -k xsim check-stack scan-shift clock-tree hold-buffers clock-structure eco-frozen \
 	  ir-report vt-share check-floorplan router-markers views views-check store-paths spare-cells
 
 signoff: finish
