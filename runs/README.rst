@@ -45,6 +45,7 @@ R21    fa6787d      sign-off         +49.7 ps     0 ps        +5.0 ps     0     
 R23    618b479      placement        n/a          n/a         n/a         n/a       n/a    882 spares in 42 islands
 R24    a87c051      ECO trials       +46.7 ps     n/a         +5.5 ps     n/a       0      one buffer, 2 nets rerouted
 R25    b23d847      global route     -12.5 ps     n/a         n/a         n/a       n/a    44,980 cells at CTS
+R26    8bb0712      clock tree       +20.6 ps     n/a         +10.0 ps    n/a       n/a    n/a
 =====  ===========  ===============  ===========  ==========  ==========  ========  =====  =================
 
 2. Records
@@ -71,6 +72,7 @@ R25    b23d847      global route     -12.5 ps     n/a         n/a         n/a   
 * ``R23.rst`` : spare islands placed before placement
 * ``R24.rst`` : the ECO stage routes only the nets it changes, on R21's databases
 * ``R25.rst`` : first release 1.2 build, islands before global placement
+* ``R26.rst`` : release 1.2 build with the islands after global placement
 * ``VIEWS.rst`` : hand-off views of R11 and their read-back
 
 3. Recorded figures
