@@ -12,7 +12,7 @@ Montuno-GCE runs
 Each run is listed with the furthest stage it reached. Timing is at the slow
 corner (SS, 0.63 V, 100 C) with 5% OCV and 27 ps of setup uncertainty, ideal
 clocks before the clock tree; hold is at the fast corner. Overflow is from
-the global-route estimate. R08's, R11's, R13's, R14's, R15's, R16's, R18's, R19's and R21's figures are sign-off's, on the extracted
+the global-route estimate. R08's, R11's, R13's, R14's, R15's, R16's, R18's, R19's, R21's and R22's figures are sign-off's, on the extracted
 layout; R12's are the ECO stage's first extraction; R09's are the ECO stage's own extraction, read back for each
 corner, and R10's are from before the tree step's repair, where it was
 stopped; R17's and R20's are the tree or global-route stage's own, on estimated wires. DRC counts the errors that sign-off judges. Cells count standard cells without
@@ -42,6 +42,7 @@ R18    c67938f      sign-off (FAIL)  -7.6 ps      -28.7 ps    -4.7 ps     0     
 R19    11269a8      sign-off (open)  +12.4 ps     0 ps        +3.6 ps     0         0      44,097 cells placed
 R20    e7fbe8d      global route     +29.7 ps     n/a         +10.0 ps    0         n/a    43,908 cells at CTS
 R21    fa6787d      sign-off         +49.7 ps     0 ps        +5.0 ps     0         0      44,129 cells placed
+R22    397398a      sign-off         +49.7 ps     0 ps        +5.0 ps     0         0      44,129 cells placed
 R23    618b479      placement        n/a          n/a         n/a         n/a       n/a    882 spares in 42 islands
 R24    a87c051      ECO trials       +46.7 ps     n/a         +5.5 ps     n/a       0      one buffer, 2 nets rerouted
 R25    b23d847      global route     -12.5 ps     n/a         n/a         n/a       n/a    44,980 cells at CTS
@@ -69,6 +70,7 @@ R26    8bb0712      clock tree       +20.6 ps     n/a         +10.0 ps    n/a   
 * ``R16.rst`` : clock ECO on the kernel stores' SRAM clock pins, fitted timing views (release 1.0.1)
 * ``R19.rst`` : copies' test-enable tree, repair margins, port hold padding; R20's shorter fabric_clk tree
 * ``R21.rst`` : SRAM input hold padding and a 50 ps setup margin, to sign-off
+* ``R22.rst`` : release 1.1 rebuilt from its commit in an empty build folder
 * ``R23.rst`` : spare islands placed before placement
 * ``R24.rst`` : the ECO stage routes only the nets it changes, on R21's databases
 * ``R25.rst`` : first release 1.2 build, islands before global placement
