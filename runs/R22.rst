@@ -51,5 +51,15 @@ Yosys writes into its attributes (``rtl/`` under the clone's own folder).
 =============
 
 The own checks of the same ``make signoff`` ran beside the sign-off run on
-the rebuilt database. Their verdicts are listed in section 3 of the
-release notes of R21 and were not compared line by line here.
+the rebuilt database, with release 1.1's scripts, and give R21's figures::
+
+    scan_shift: PASS  8273 flops and 356 buffers and inverters in 9 chains of 6_final.odb
+    clock_tree: PASS  core_clk insertion 243/291/319 ps, skew 76 ps, ... 10 SRAM clock pins at most 38.8 ps of slew (limit 60)
+    hold_buffers: PASS  1000 hold buffers in 6_final.odb (limit 1600): scan 305, functional 532, functional+scan 24, sram 139
+    ir_report: PASS  VDD 2.33% (16.3 mV at clkbuf_leaf_303 (58.752, 123.390) on M1); VSS 2.21% ...
+    vt_share: 52535 cells, LVT 49112, SLVT 3423 (6.5 %), RVT 0, other 0, limit 25 %
+    router_markers: PASS  no router marker (6_final.odb, pin access run afresh, ..., 1475 s)
+    check_stack: PASS  no shape above M7 in 6_final.gds, M1=1353208 M2=701052 ... M7=4132
+
+Release 1.1's stack check does not look at the kit's layer table, so it
+passes the keep-out rectangle on GDS layer 26/0 that this GDS still holds.
