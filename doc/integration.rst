@@ -11,24 +11,29 @@ Montuno-GCE integration notes
 
 Montuno-GCE is one flat hard block for the chip's seven-metal ASAP7 stack. It
 uses M1 to M7 for signals and supplies and has no shape on M8, M9, V7 or V8.
-The delivered database is that of release 1.1, run R21, and a figure is
-from R21 unless it names another run. Release 1.1 keeps the outline, pins,
-keep-out, macro placement and supply pins of release 1.0.1 (run R16). The
-figures of these that were measured on run R11 still hold and are marked
-with that run. The clock trees of release 1.1 are new. They are built by
-the project's tree script as the Montuno-GCE design specification describes
-(section 9.4), and the standard cells were placed again. The ten SRAM
-clock pins are leaves of the ``core_clk`` tree, and release 1.0.1's clock
-ECO, a ``BUFx12`` at each of the two kernel-store clock pins, is gone.
-The ECO stage of R21 ends with one hold buffer before
-``u_sequencer.chain_high_q[1][199]`` and a new route of the block. The
-delivered database is the one after that step (commit fa6787d). Unless a
-figure says so, the figures of these notes were measured on R21's database
-before the step (sign-off of commit eee673e), and the step moved them by a
-few picoseconds at most. Section 9 gives the sign-off figures of the
-delivered database. Figures that rest
-on the SRAM's typical-only model are estimates and are marked as such
-(section 9).
+The delivered database is that of release 1.2, run R27 (commit 7a6f946).
+Release 1.2 keeps the RTL, outline, pins, keep-out, macro placement, supply
+pins and clock-tree plan of release 1.1 (run R21), which kept those of
+release 1.0.1 (run R16). It adds 42 islands of spare cells for metal-only
+changes (section 9). The islands are placed after global placement, which is
+therefore that of release 1.1, and the legalizer moved the cells under
+them. The clock trees were built again by the project's tree script as the
+Montuno-GCE design specification describes (section 9.4), now
+with the ``fabric_clk`` trunk as one node over all of its branches. The ten
+SRAM clock pins are leaves of the ``core_clk`` tree, and no clock ECO is
+made. The ECO stage's hold step buffers the hold endpoints under +8.5 ps at
+FF, 3.5 ps above the +5 ps target, and routes again only the nets that it
+changes.
+
+Each figure names the run that measured it. The figures of R27 had not been
+written when these notes were revised, and the figures of the delivered
+database given here are those of release 1.1, run R21, measured on R21's
+database before its ECO hold step (sign-off of commit eee673e) unless they
+say otherwise. R21's hold step moved them by a few picoseconds at most.
+The pin, keep-out and grid figures that were measured on run R11 still hold
+and are marked with that run. Section 10 gives the sign-off figures of
+release 1.1. Figures that rest on the SRAM's typical-only model are
+estimates and are marked as such (section 10).
 
 The outline and contents of the block are listed below (R21).
 
@@ -40,6 +45,7 @@ Core                  207.792 x 190.080 um, 2.16 um inside the die on every side
 Macros                ten ``fakeram_256x128`` of 16.720 x 84.000 um
 Standard cells        44,128 placed (6,843.7 um2), with 8,406 taps and 91,760 fill cells
 Utilization           53.5% of the core (cells, taps and macros)
+Spare cells           882 in 42 islands, 107.16 um2 (R27, section 9)
 Metal stack           M1 to M7, no shape above M7 in the GDS
 Keep-out              20 x 20 um at the northeast corner of the die
 Supplies              VDD and VSS, 0.7 V nominal
@@ -68,15 +74,14 @@ outside the block. The block's M7 straps below the keep-out end at y
 The abstract of R21 has no obstruction in the keep-out on any of its
 layers, as its read-back found (section 7).
 
-In R11's GDS the keep-out holds only the die boundary and one rectangle of
-exactly its size on GDS layer 26/0, which is not a layer of the kit's layer
-table (the platform's ``asap7.lyp``). The rectangle is the keep-out's
-placement blockage, which KLayout's DEF reader drew at stream-out on a
-layer that it numbered itself. R21's GDS holds it as well, and the stack
-check (``make check-stack``) now fails on it. Chip assembly removes that
-rectangle if the chip's checks reject an unknown layer. The finish stage
-now streams the GDS without placement blockages, so the flow's GDS has no
-such rectangle; the placement blockage stays in the database.
+In the GDS of R11 and R21 the keep-out held, besides the die boundary, one
+rectangle of its size on GDS layer 26/0, which is not a layer of the kit's
+layer table (the platform's ``asap7.lyp``). The rectangle was the keep-out's
+placement blockage, which KLayout's DEF reader drew at stream-out on a layer
+that it numbered itself. Release 1.2 streams the GDS without placement
+blockages and regions, so the GDS has no shape on layer 26/0, and the
+placement blockage stays in the database. The stack check of section 8
+fails on any layer outside the kit's table.
 
 2. Pins
 =======
@@ -265,7 +270,7 @@ Clock           Corner  Mean,     Mean,     Clock pins,         Port register
 ==============  ======  ========  ========  ==================  ==================
 
 Each SRAM clock pin is a leaf of its own on a branch of its class, and no
-clock ECO is made in release 1.1. At SS the ten SRAM clock pins are clocked
+clock ECO is made in release 1.1 or 1.2. At SS the ten SRAM clock pins are clocked
 at 286.5 to 312.9 ps, inside the registers' range, and they see at most 38.8
 ps of transition at SS, 27.6 ps at TT and 22.0 ps at FF. The latest
 ``core_clk`` pin at SS is a transpose-buffer lane register
@@ -412,7 +417,7 @@ The smallest hold margins at FF are those of ``scan_in[6]`` (8.0 ps),
 ``tile_last`` (10.3 ps) and ``ahb_hresetn`` (11.3 ps), and the chip paths
 into these inputs must not be faster than the budget's minimum of 0. The
 ``scan_en`` paths into core_clk at TT and FF end at SRAM chip enables and
-are estimates (section 9). The worst output setup paths of ``tile_ready``
+are estimates (section 10). The worst output setup paths of ``tile_ready``
 and ``pot_valid`` start at the reset synchronizer's output register.
 
 6. Test
@@ -451,9 +456,10 @@ of ``scan_en`` (57 leaves and 10 branches in R21). Capture cycles, with
 
 The flip-flops within each chain are ordered by clock leaf once the tree is
 built. Chain membership, ports, lengths and polarities are as listed, and
-only the order of the bits within a chain differs from release 1.0.1,
-because the leaves are new. Scan patterns are therefore generated from
-R21's netlist. Scan hops between leaves are repaired for hold, and 305 of
+only the order of the bits within a chain differs between releases, because
+the leaves are built again. Scan patterns are therefore generated from the
+netlist of the delivered database. The spare flip-flops of section 9 are on
+no chain. Scan hops between leaves are repaired for hold, and 305 of
 R21's 999 hold buffers serve scan inputs alone (hold-buffer check).
 
 7. Hand-off views
@@ -526,7 +532,7 @@ by a ``BUFx2`` or ideal. Each port is compared by its worst path only. The
 against ``core_clk``, whereas the block's constraints bound them by a
 maximum delay with no hold check. In R16's views the ``core_rst_n`` setup
 arc was about 420 ps pessimistic under a plain input delay, and that figure
-was not measured again for R21.
+was not measured again for R21 or R27.
 
 8. Metal stack
 ==============
@@ -560,8 +566,104 @@ routing layers are exactly M1 to M7, and it stops with an error otherwise.
 A run on the installed kit into a scratch folder removed the six layers,
 three vias and three via rules and reported the routing layers M1 to M7.
 
-9. Estimates and open items
-===========================
+The stack check (``make check-stack``) reads the block's GDS and fails on
+any shape above M7 and on any layer or datatype that the kit's layer table
+does not name. It runs on the finished GDS and again on the GDS view before
+the other views are written.
+
+9. Spare cells
+==============
+
+The block carries 882 spare cells in 42 islands, with which a fault found
+after tape-out can be mended by a change of the metal and via layers alone.
+They are described in the Montuno-GCE design specification, section 12
+(Spare cells and metal-only changes). No spare is in use in release 1.2.
+
+9.1 Islands
+-----------
+
+The core is divided into 7 columns and 6 rows of equal cells, 29.7 x 31.7 um
+each, and an island stands on the free rows nearest the centre of each
+cell. An island whose target falls on an SRAM moves into the channel beside
+it. In R27 every island lies within 12.0 um of its target, and on the placed
+database every logic cell has each kind within 34.91 um. Each island is 21
+LVT cells in two stacked rows of 4.644 and 4.806 um, and the 42 islands
+cover 107.16 um2, 1.65% of the standard-cell area of R27's placed database.
+
+Each island holds the cells below. The multiplexer is an ``AO22x1`` with one
+of the island's inverters on its select, and the clock gate gives a spare
+flip-flop an enable of its own.
+
+=============  =============  =====  ============
+Kind           Cell           Count  Inputs tied
+=============  =============  =====  ============
+Inverter       ``INVx2``      4      low
+Buffer         ``BUFx2``      1      high
+Driver         ``BUFx4``      1      high
+NAND           ``NAND2x1``    2      low
+NOR            ``NOR2x1``     2      high
+AND            ``AND2x2``     1      low
+OR             ``OR2x2``      1      high
+XOR            ``XOR2x1``     1      low
+Multiplexer    ``AO22x1``     1      low
+AND-OR-invert  ``AOI21x1``    1      low
+OR-AND-invert  ``OAI21x1``    1      low
+Flip-flop      ``SDFHx1``     2      low
+Clock gate     ``ICGx1``      1      low
+Tie high       ``TIEHIx1``    1      none
+Tie low        ``TIELOx1``    1      none
+=============  =============  =====  ============
+
+9.2 Connections
+---------------
+
+Each input of a spare is tied to the island's ``TIELOx1`` or ``TIEHIx1``
+cell as the table gives, and each output is left open. The clock pins of
+the spare flip-flops and of the clock gate are tied low, so these cells are
+not clocked, load no clock tree and are on no scan chain. The spares and
+their tie nets are placed FIXED and marked don't-touch in the same step,
+and repair, the clock-tree stage and the ECO stage leave them as they are.
+Cells are named ``spare_<island>_<kind>_<index>``, such as
+``spare_17_nand_2``, and the tie nets ``spare_<island>_low`` and
+``spare_<island>_high``. The spares are ordinary cells of the netlist view.
+A chip flow that reads that netlist must keep them, although their outputs
+are open. They have no arc to a port and leak only, about 10 uW in all at
+SS by the design specification's estimate.
+
+9.3 Metal-only changes
+----------------------
+
+A metal-only change is a script on the released database. It clears the
+don't-touch marks of the spares that it uses, moves their inputs from the
+tie nets to the logic and connects their outputs. The wires of the changed
+nets are then removed, and the ECO stage's routing step routes those nets
+alone. No cell is added, moved or resized and the fill cells stay in
+place, so the base layers, outline and pins of the release are kept. By the
+design specification (section 12.2), a spare 40 um from the logic that it
+joins costs about 119 ps at SS, and a path with less than about 164.5 ps of
+setup slack at SS cannot take one. The 128-bit bank data and the
+clock-domain crossings are out of reach of a metal-only change.
+
+A used spare flip-flop is clocked from the nearest leaf of the register's
+class and is stitched into the scan chain of that leaf. That chain becomes
+one bit longer and its ``scan_out`` polarity inverts, and scan patterns are
+generated again from the changed netlist.
+
+The change is signed off by a configuration of its own with the block's
+limits. Its frozen check holds the placement, base layers, pins, pin order,
+outline and ports to the released database. Equivalence is proved against
+the changed RTL, with the used spare flip-flops mapped to the new registers
+by name, and a gate-level test of the fix must fail on the released netlist
+and pass on the changed one. Timing covers every corner in both modes, the
+scan shift simulation runs through every chain of the changed netlist, and
+the spare check (``make spare-cells``) holds the islands to the design
+specification, given the list of the spares that the change used. The
+views are then written again from the changed database. Routing the changed
+nets alone was run on R21's database in run R24, where one added buffer took
+2 nets routed again and sign-off's frozen and routing checks passed.
+
+10. Estimates and open items
+============================
 
 The ``fakeram_256x128`` macro has one Liberty view, at the typical corner
 (0.7 V, 25 C), which is used at every corner with a 10% derate on its own
@@ -584,8 +686,8 @@ Sign-off of R21 does not cover the following:
 * LVS. ASAP7 has no LVS deck. The GDS's metal and vias were traced to the
   cells' pins, and no device was extracted.
 
-Sign-off of the delivered database ran in a clean clone of commit fa6787d
-(R21 after the hold step). Every limit of the requirements and every
+Sign-off of release 1.1's delivered database ran in a clean clone of
+commit fa6787d (R21 after the hold step). Every limit of the requirements and every
 release target is met. Functional setup is met with +49.7 ps at SS,
 +146.7 ps at TT and +190.8 ps at FF, shift setup with +602.0 ps at SS, and
 hold with +22.7, +14.2 and +5.0 ps at SS, TT and FF in both modes. The
