@@ -574,7 +574,7 @@ the other views are written.
 9. Spare cells
 ==============
 
-The block carries 882 spare cells in 42 islands, with which a fault found
+The block carries 882 spare cells in 42 islands, from which a fault found
 after tape-out can be mended by a change of the metal and via layers alone.
 They are described in the Montuno-GCE design specification, section 12
 (Spare cells and metal-only changes). No spare is in use in release 1.2.
@@ -619,7 +619,7 @@ Tie low        ``TIELOx1``    1      none
 
 Each input of a spare is tied to the island's ``TIELOx1`` or ``TIEHIx1``
 cell as the table gives, and each output is left open. The clock pins of
-the spare flip-flops and of the clock gate are tied low, so these cells are
+the spare flip-flops and of the clock gate are tied low. These cells are
 not clocked, load no clock tree and are on no scan chain. The spares and
 their tie nets are placed FIXED and marked don't-touch in the same step,
 and repair, the clock-tree stage and the ECO stage leave them as they are.
@@ -637,8 +637,8 @@ A metal-only change is a script on the released database. It clears the
 don't-touch marks of the spares that it uses, moves their inputs from the
 tie nets to the logic and connects their outputs. The wires of the changed
 nets are then removed, and the ECO stage's routing step routes those nets
-alone. No cell is added, moved or resized and the fill cells stay in
-place, so the base layers, outline and pins of the release are kept. By the
+alone. No cell is added, moved or resized, and the fill cells stay in
+place. The base layers, outline and pins of the release are therefore kept. By the
 design specification (section 12.2), a spare 40 um from the logic that it
 joins costs about 119 ps at SS, and a path with less than about 164.5 ps of
 setup slack at SS cannot take one. The 128-bit bank data and the

@@ -656,10 +656,14 @@ way, up to two a pin, where the pin keeps 60 ps of setup: in R19 an SRAM
 address read +10.0 ps of hold at FF at global route and +2.5 ps after
 routing, the worst hold of the block. The ECO stage's threshold swaps
 aim at the release targets of +45.5 ps of setup at SS and +5 ps of hold
-at FF. A hold path that the swaps leave under +5 ps, with 65.5 ps of setup,
-gets a BUFx2 before its endpoint, and the block is then routed again along
-the incremental global route (R21: one hop between two gate copies' leaves
-48 ps apart at FF).
+at FF. A hold path that the swaps leave under +8.5 ps, with 65.5 ps of
+setup, gets a BUFx2 before its endpoint (R21: one hop between two gate
+copies' leaves 48 ps apart at FF). The 3.5 ps above the target is the most
+that R21's new route after that step moved hold at FF on an endpoint under
+12 ps. Only the nets of the new buffers lose their wires and are routed
+again, along the incremental global route, and the step times the block
+from an extraction made in an earlier session, since an extraction rewrites
+every wire of its session's database (run R24).
 
 10. Test
 ========
