@@ -25,17 +25,20 @@ made. The ECO stage's hold step buffers the hold endpoints under +8.5 ps at
 FF, 3.5 ps above the +5 ps target, and routes again only the nets that it
 changes.
 
-Each figure names the run that measured it. The figures of R27 had not been
-written when these notes were revised, and the figures of the delivered
-database given here are those of release 1.1, run R21, measured on R21's
-database before its ECO hold step (sign-off of commit eee673e) unless they
-say otherwise. R21's hold step moved them by a few picoseconds at most.
-The pin, keep-out and grid figures that were measured on run R11 still hold
-and are marked with that run. Section 10 gives the sign-off figures of
-release 1.1. Figures that rest on the SRAM's typical-only model are
+The ECO stage of R27 swapped the threshold voltage of 229 cells, added 44
+hold buffers and routed their 88 nets again. Sign-off of R27 does not meet
+two release goals, setup at SS (+36.3 ps against +45.5 ps) and the
+balanced skew of ``core_clk`` (92.1 ps against 80 ps), and section 10 gives
+its figures. Each figure names the run that measured it. The block, IR,
+clock and sign-off figures are R27's. The port margins, the views' figures
+and the own IR check are those of release 1.1, run R21, measured on R21's
+database before its ECO hold step (sign-off of commit eee673e), because
+R27's views had not been read back when these notes were revised. The pin,
+keep-out and grid figures that were measured on run R11 still hold and are
+marked with that run. Figures that rest on the SRAM's typical-only model are
 estimates and are marked as such (section 10).
 
-The outline and contents of the block are listed below (R21).
+The outline and contents of the block are listed below (R27).
 
 ====================  ==================================================================
 Item                  Value
@@ -43,9 +46,9 @@ Item                  Value
 Die                   212.112 x 194.400 um (41,235 um2), origin at the southwest corner
 Core                  207.792 x 190.080 um, 2.16 um inside the die on every side
 Macros                ten ``fakeram_256x128`` of 16.720 x 84.000 um
-Standard cells        44,128 placed (6,843.7 um2), with 8,406 taps and 91,760 fill cells
-Utilization           53.5% of the core (cells, taps and macros)
-Spare cells           882 in 42 islands, 107.16 um2 (R27, section 9)
+Standard cells        45,054 placed (6,954.8 um2), with 8,406 taps and 91,608 fill cells
+Utilization           53.8% of the core (cells, taps and macros)
+Spare cells           882 in 42 islands, 107.16 um2 (section 9)
 Metal stack           M1 to M7, no shape above M7 in the GDS
 Keep-out              20 x 20 um at the northeast corner of the die
 Supplies              VDD and VSS, 0.7 V nominal
@@ -205,7 +208,7 @@ um east of each VSS strap.
 
 The block's own static drop must be at most 3% of 0.7 V (21 mV) on each net,
 with ideal supplies at its 138 pin shapes of the net. The sign-off ``ir``
-check of R21 gave the figures below at the workload's 99.2 mW (142 mA),
+check of R27 gave the figures below at the workload's 99.1 mW (142 mA),
 typical corner, of which 75.8 mW is counted in the ten SRAMs. They are
 estimates, because the SRAM has a typical-only model and its power is
 assumed.
@@ -213,17 +216,19 @@ assumed.
 =====  ===============  =============================================  ===============
 Net    Drop             Worst point                                    Left to 3%
 =====  ===============  =============================================  ===============
-VDD    2.35% (16.5 mV)  a leaf clock buffer at (58.8, 123.4) um        0.65% (4.5 mV)
-VSS    2.24% (15.7 mV)  an engine clock-gate copy at (58.8, 117.2) um  0.76% (5.3 mV)
+VDD    2.51% (17.5 mV)  a trunk clock buffer at (58.8, 119.6) um       0.49% (3.5 mV)
+VSS    2.50% (17.5 mV)  the same buffer at (58.8, 119.3) um            0.50% (3.5 mV)
 =====  ===============  =============================================  ===============
 
 The project's own IR check of R21 counts the standard cells at the
-workload's toggles and each SRAM at 5 mW, 72.7 mW in all. It finds its
-worst points at the same two cells, with 2.33% on VDD and 2.21% on VSS.
+workload's toggles and each SRAM at 5 mW, 72.7 mW in all. On R21's database
+it found its worst points at the cells where R21's sign-off found them, with
+2.33% on VDD and 2.21% on VSS. It had not reported on R27 when these notes
+were revised.
 
 A drop in the chip grid at the strap ends adds to the block's own drop. If
-the chip holds the block to the same 3% in all, its grid may drop at most 4.5
-mV on VDD and 5.3 mV on VSS at the pins. The average current is about 1.0 mA
+the chip holds the block to the same 3% in all, its grid may drop at most 3.5
+mV on each net at the pins (R27). The average current is about 1.0 mA
 per pin shape.
 
 4. Clocks, resets and modes
@@ -235,10 +240,11 @@ per pin shape.
 The two clocks are asynchronous and have no common period. Each has one tree
 from its pin on the south edge, built from buffers (``BUFx2`` to ``BUFx24``)
 and copies of the design's clock gates by the project's tree script
-(Montuno-GCE design specification, section 9.4). In R21 each ``core_clk``
-sink lies seven cells below the clock pin and each ``fabric_clk`` sink five,
-and the ``core_clk`` tree holds 262 clock-gate copies. The clock trees take
-5.39 mW of the workload's 99.2 mW at TT.
+(Montuno-GCE design specification, section 9.4). In R27 each ``core_clk``
+sink lies seven cells below the clock pin and each ``fabric_clk`` sink
+four. The ``core_clk`` tree has 453 leaves, 77 branches and 260 clock-gate
+copies, and the ``fabric_clk`` tree 18 leaves and 7 branches. The clock trees take 5.29 mW of the workload's 99.1 mW at
+TT (R27).
 
 ==============  =========  ==========  ==============================================
 Clock           Period     Frequency   Sinks
@@ -249,37 +255,35 @@ Clock           Period     Frequency   Sinks
 
 The port budgets of section 5 count from each clock's mean arrival at the
 block's registers, with the SRAM clock pins left out. The table gives that
-mean for R21 at each corner from two measurements. The first is sign-off's
-clock figure, on its own extraction. The second is the project's clock-tree
-check on the finished database and the flow's SPEF, with the corner's LVT,
-SLVT and SRAM Liberty, the functional constraints and propagated clocks. The
-two agree to 0.1 ps. The range of clock pins is from the clock-tree check
-(rising edge, SRAM pins included), and the farthest port register is from
-sign-off's clock check.
+mean for R27 at each corner from sign-off's clock figure, on its own
+extraction, and the port register farthest from it from sign-off's clock
+check. The project's clock-tree check on the finished database gives the
+same means at SS, 299.4 ps and 214.2 ps.
 
-==============  ======  ========  ========  ==================  ==================
-Clock           Corner  Mean,     Mean,     Clock pins,         Port register
-                        sign-off  check     earliest to latest  farthest from mean
-==============  ======  ========  ========  ==================  ==================
-``core_clk``    SS      291.0 ps  291.0 ps  243.5 to 320.0 ps   24.6 ps
-``core_clk``    TT      223.8 ps  223.8 ps  187.5 to 246.9 ps   19.0 ps
-``core_clk``    FF      185.6 ps  185.6 ps  155.1 to 209.7 ps   18.9 ps
-``fabric_clk``  SS      184.6 ps  184.6 ps  175.0 to 212.6 ps   28.0 ps
-``fabric_clk``  TT      141.4 ps  141.4 ps  133.3 to 171.0 ps   29.6 ps
-``fabric_clk``  FF      116.5 ps  116.5 ps  109.1 to 146.1 ps   29.6 ps
-==============  ======  ========  ========  ==================  ==================
+==============  ======  ==========  ==================
+Clock           Corner  Mean        Port register
+                                    farthest from mean
+==============  ======  ==========  ==================
+``core_clk``    SS      299.4 ps    26.8 ps
+``core_clk``    TT      232.5 ps    22.9 ps
+``core_clk``    FF      194.2 ps    21.1 ps
+``fabric_clk``  SS      214.2 ps    37.3 ps
+``fabric_clk``  TT      171.2 ps    30.4 ps
+``fabric_clk``  FF      145.9 ps    26.3 ps
+==============  ======  ==========  ==================
 
 Each SRAM clock pin is a leaf of its own on a branch of its class, and no
-clock ECO is made in release 1.1 or 1.2. At SS the ten SRAM clock pins are clocked
-at 286.5 to 312.9 ps, inside the registers' range, and they see at most 38.8
-ps of transition at SS, 27.6 ps at TT and 22.0 ps at FF. The latest
-``core_clk`` pin at SS is a transpose-buffer lane register
-(``u_xbuf.g_lane[0].word_q[67]``, 320.0 ps), and the 7,974 ``core_clk``
-clock pins span 76.5 ps. The register clock pins see at most 40.2 ps of
-transition at TT (sign-off), and each clock pin of both trees stays within
-60 ps at every corner. The port registers must lie within 5% of the period
-of the mean (45.45 ps at ``core_clk``, 100 ps at ``fabric_clk``), and in R21
-none is over at any corner.
+clock ECO is made in release 1.1 or 1.2. At SS the ten SRAM clock pins are
+clocked at 282.4 to 313.4 ps, inside the registers' range, and see at most
+40.1 ps of transition (R27, clock-tree check). The 7,974 ``core_clk`` clock
+pins are clocked at 239.2 to 331.3 ps at SS, and their balanced skew of
+92.1 ps exceeds the tree's goal of 80 ps. The latest is a transpose-buffer
+lane register (``u_xbuf.g_lane[0].word_q[104]``). The ``fabric_clk`` clock
+pins are clocked at 176.9 to 225.9 ps at SS. The register clock pins see at
+most 44.5 ps of transition at TT (sign-off) and 54.5 ps at SS (clock-tree
+check), within the limit of 60 ps. The port registers must lie within 5% of
+the period of the mean (45.45 ps at ``core_clk``, 100 ps at
+``fabric_clk``), and in R27 none is over at any corner.
 
 4.2 Resets
 ----------
@@ -307,8 +311,8 @@ Reset             Domain      Behaviour                                         
 ================  ==========  ===================================================  ================
 
 ``core_rst_n`` is bounded to one core period from its pin to the
-synchronizer's first stage and has no hold check (setup margin 862.4 ps at
-SS, R21). ``ahb_hresetn`` has the AHB budget of section 5.
+synchronizer's first stage and has no hold check (setup margin 862.3 ps at
+SS, R27). ``ahb_hresetn`` has the AHB budget of section 5.
 
 4.3 Power-up order
 ------------------
@@ -377,8 +381,11 @@ mode every data and scan port has a budget of 2.0 ns at the 10 ns clocks.
 5.2 Margins
 -----------
 
-All budgets are met in R21. The worst slack of each port group in the
-functional mode is given below. The figures are from the read-back's flat
+All budgets are met in R21 and in R27's sign-off, where the worst setup
+path of the block runs from ``scan_en`` to a gate copy's test enable with
++36.3 ps at SS. The worst slack of each port group in the functional mode
+is given below for R21, since R27's views had not been read back when these
+notes were revised. The figures are from the read-back's flat
 timing of R21 with ideal data inputs (section 7), under the sign-off
 derates, SPEF and functional constraints. The ``scan_en`` and
 ``core_rst_n`` rows are sign-off's, from each endpoint's worst path, since
@@ -425,9 +432,9 @@ and ``pot_valid`` start at the reset synchronizer's output register.
 
 Full scan uses ASAP7 SDFH mux-D flip-flops, stitched by placement into nine
 chains, none crossing a clock domain. Every one of the 8,273 registers is on
-a chain. The chains below were traced on R21's finished database from each
+a chain. The chains below were traced on R27's finished database from each
 ``scan_in`` through the scan input and QN output of every flip-flop to its
-``scan_out``. The scan-shift check of R21 then shifted a pattern through
+``scan_out``. The scan-shift check of R27 then shifted a pattern through
 each chain of the routed netlist in simulation and passed on all nine.
 
 =======  ============  ===========  =====================
@@ -445,13 +452,13 @@ Chain    Clock         Flip-flops   ``scan_out`` polarity
 =======  ============  ===========  =====================
 
 Each SDFH flip-flop shifts out on QN and so inverts, and the polarity at
-``scan_out`` follows from the chain length. ``scan_en`` reaches 8,535 pins
-in R21, the scan enables of the 8,273 flip-flops and the test enables of the
-262 clock-gate copies. The flip-flops' scan enables are driven through a
+``scan_out`` follows from the chain length. ``scan_en`` reaches 8,533 pins
+in R27, the scan enables of the 8,273 flip-flops and the test enables of the
+260 clock-gate copies. The flip-flops' scan enables are driven through a
 buffer tree that is split by place, so that no net drives more than 20
-scan-enable pins (514 buffers, counted on R21's finished database). The
-gate copies' test enables have a tree of their own from the input buffer
-of ``scan_en`` (57 leaves and 10 branches in R21). Capture cycles, with
+scan-enable pins (514 buffers in R27's placement stage). The gate copies'
+test enables have a tree of their own from the input buffer of ``scan_en``
+(56 leaves and 10 branches in R27). Capture cycles, with
 ``scan_en`` low, are timed by the functional constraints.
 
 The flip-flops within each chain are ordered by clock leaf once the tree is
@@ -459,8 +466,8 @@ built. Chain membership, ports, lengths and polarities are as listed, and
 only the order of the bits within a chain differs between releases, because
 the leaves are built again. Scan patterns are therefore generated from the
 netlist of the delivered database. The spare flip-flops of section 9 are on
-no chain. Scan hops between leaves are repaired for hold, and 305 of
-R21's 999 hold buffers serve scan inputs alone (hold-buffer check).
+no chain. Scan hops between leaves are repaired for hold, and 308 of
+R27's 1,009 hold buffers serve scan inputs alone (hold-buffer check).
 
 7. Hand-off views
 =================
@@ -670,29 +677,32 @@ The ``fakeram_256x128`` macro has one Liberty view, at the typical corner
 delay. The following figures therefore rest on that model and are estimates:
 
 * the timing of every path that meets an SRAM, at every corner, and the
-  SRAM arcs of the timing models, among them R21's worst setup paths at TT
+  SRAM arcs of the timing models, among them R27's worst setup paths at TT
   and FF (``scan_en`` into SRAM chip enables)
-* the power of 99.2 mW (R21), of which 75.8 mW is counted in the ten
+* the power of 99.1 mW (R27), of which 75.8 mW is counted in the ten
   SRAMs, and the IR drop of section 3.2
 
 The SRAM has no layout in the block's GDS, and the sign-off's DRC and LVS
 take it as its LEF pins.
 
-Sign-off of R21 does not cover the following:
+Sign-off of R27 does not cover the following:
 
 * DRC. The kit's deck ran 258 rules on 88 of the die's 440 windows and found
-  no marker in the rules it judges. The 50,681 markers in 16 rules that
+  no marker in the rules it judges. The 50,529 markers in 16 rules that
   stock blocks break too are not judged. The other windows were not run.
 * LVS. ASAP7 has no LVS deck. The GDS's metal and vias were traced to the
   cells' pins, and no device was extracted.
 
-Sign-off of release 1.1's delivered database ran in a clean clone of
-commit fa6787d (R21 after the hold step). Every limit of the requirements and every
-release target is met. Functional setup is met with +49.7 ps at SS,
-+146.7 ps at TT and +190.8 ps at FF, shift setup with +602.0 ps at SS, and
-hold with +22.7, +14.2 and +5.0 ps at SS, TT and FF in both modes. The
-clock network draws 5.39 mW of 99.2 mW at the workload, and the balanced
-skew of ``core_clk`` at SS is 76.1 ps. The worst hold path at FF is a scan
-hop inside the sequencer (``u_sequencer.chain_high_q[1][231]``) and needs
-nothing from the chip. The sign-off's pending list (``signoff/pending``) is
-empty. ``signoff run --release`` on that build gave SIGNOFF PASS, so release 1.1 is signed off. What the sign-off does not cover is listed above.
+Sign-off of the delivered database, R27, ran in its clean clone on the
+finished database and gave SIGNOFF FAIL, so release 1.2 is not signed off.
+Two release goals are missed. Functional setup at SS is +36.3 ps against
+the target of +45.5 ps, on the path from ``scan_en`` to the test enable of
+a transpose-buffer gate copy (``u_xbuf.u_lane_gate.u_icg_385``), and the
+balanced skew of ``core_clk`` at SS is 92.1 ps against 80 ps. Every other
+check and goal passed. Functional setup is +36.3 ps at SS, +138.2 ps at TT
+and +186.0 ps at FF, shift setup +591.8 ps at SS, and hold +17.7, +12.5 and
++8.6 ps at SS, TT and FF in both modes. The clock network draws 5.29 mW of
+99.1 mW at the workload. Routing has no open, short or violation on 45,685
+signal nets. Release 1.1 (R21, commit fa6787d) passed sign-off with setup
++49.7 ps at SS, hold +5.0 ps at FF and a skew of 76.1 ps. What the
+sign-off does not cover is listed above.
