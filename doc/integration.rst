@@ -26,7 +26,8 @@ FF, 3.5 ps above the +5 ps target, and routes again only the nets that it
 changes.
 
 The ECO stage of R27 swapped the threshold voltage of 229 cells, added 44
-hold buffers and routed their 88 nets again. Sign-off of R27 does not meet
+hold buffers and routed their 88 nets again, and sign-off's frozen check of
+its output against the routed database that it started from passed. Sign-off of R27 does not meet
 two release goals, setup at SS (+36.3 ps against +45.5 ps) and the
 balanced skew of ``core_clk`` (92.1 ps against 80 ps), and section 10 gives
 its figures. Each figure names the run that measured it. The block, IR,
@@ -82,9 +83,9 @@ rectangle of its size on GDS layer 26/0, which is not a layer of the kit's
 layer table (the platform's ``asap7.lyp``). The rectangle was the keep-out's
 placement blockage, which KLayout's DEF reader drew at stream-out on a layer
 that it numbered itself. Release 1.2 streams the GDS without placement
-blockages and regions, so the GDS has no shape on layer 26/0, and the
-placement blockage stays in the database. The stack check of section 8
-fails on any layer outside the kit's table.
+blockages and regions, and the placement blockage stays in the database.
+The stack check of section 8, which fails on any layer outside the kit's
+table, passed on R27's finished GDS, which has no shape on layer 26/0.
 
 2. Pins
 =======
