@@ -12,7 +12,7 @@ Montuno-GCE runs
 Each run is listed with the furthest stage it reached. Timing is at the slow
 corner (SS, 0.63 V, 100 C) with 5% OCV and 27 ps of setup uncertainty, ideal
 clocks before the clock tree; hold is at the fast corner. Overflow is from
-the global-route estimate. R08's, R11's, R13's, R14's, R15's, R16's, R18's, R19's, R21's and R22's figures are sign-off's, on the extracted
+the global-route estimate. R08's, R11's, R13's, R14's, R15's, R16's, R18's, R19's, R21's, R22's and R27's figures are sign-off's, on the extracted
 layout; R12's are the ECO stage's first extraction; R09's are the ECO stage's own extraction, read back for each
 corner, and R10's are from before the tree step's repair, where it was
 stopped; R17's and R20's are the tree or global-route stage's own, on estimated wires. DRC counts the errors that sign-off judges. Cells count standard cells without
@@ -47,6 +47,7 @@ R23    618b479      placement        n/a          n/a         n/a         n/a   
 R24    a87c051      ECO trials       +46.7 ps     n/a         +5.5 ps     n/a       0      one buffer, 2 nets rerouted
 R25    b23d847      global route     -12.5 ps     n/a         n/a         n/a       n/a    44,980 cells at CTS
 R26    8bb0712      clock tree       +20.6 ps     n/a         +10.0 ps    n/a       n/a    n/a
+R27    330ddde      sign-off (open)  +36.3 ps     0 ps        +8.6 ps     0         0      45,054 cells placed
 =====  ===========  ===============  ===========  ==========  ==========  ========  =====  =================
 
 2. Records
@@ -75,6 +76,7 @@ R26    8bb0712      clock tree       +20.6 ps     n/a         +10.0 ps    n/a   
 * ``R24.rst`` : the ECO stage routes only the nets it changes, on R21's databases
 * ``R25.rst`` : first release 1.2 build, islands before global placement
 * ``R26.rst`` : release 1.2 build with the islands after global placement
+* ``R27.rst`` : release 1.2, spare islands and one fabric_clk trunk node
 * ``VIEWS.rst`` : hand-off views of R11 and their read-back
 
 3. Recorded figures
@@ -83,7 +85,8 @@ R26    8bb0712      clock tree       +20.6 ps     n/a         +10.0 ps    n/a   
 ``signoff.csv`` holds the main figures of the last whole sign-off run of
 each configuration. It is written by ``signoff run --record`` and not
 edited. The rows of ``montuno_gce`` were written by the whole sign-off run
-of R21 at commit fa6787d (``make signoff SIGNOFF_FLAGS=--record`` in a clean
+of R27 at commit 330ddde (``make signoff SIGNOFF_FLAGS=--record`` in a clean
 clone), and the sign-off check ``record`` compares later runs with them.
+R22 was compared with the rows that R21 had written.
 The rows of ``montuno_gce-eco`` are from the clock ECO's first whole run in
 R16 (release 1.0.1), whose configuration later releases no longer carry.

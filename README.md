@@ -8,178 +8,140 @@ feed-forward FFT engine runs six passes per tile through two ping-pong sets of
 four 256 x 128 SRAM macros, and two more macros hold the kernel spectra. The
 block is placed flat on a seven-metal ASAP7 stack (M1 to M7) at 1.1 GHz.
 
-**Release 1.1** rebuilds the clock structure on the frozen RTL with the
-planned clock tree of the specification (section 9.4), in place of the
-flow's tree builder, with the same outline, pins, keep-out and macro
-placement as release 1.0.1. Its build is run R21 (commit fa6787d), whose
-ECO stage ends with one hold buffer on the routed block. It meets every
-limit of the requirements and every release target. `signoff run --release` on that build gives **SIGNOFF PASS** (29 passed, `record` 18 of 18), so release 1.1 is signed off. The
-table compares it with release 1.0.1.
+**Release 1.2** adds what a block needs to take a change after tape-out in
+metal only, on the frozen RTL and with release 1.1's outline, pins,
+keep-out and macro placement, so that its LEF is a drop-in, and with
+release 1.1's clock-tree plan except that fabric_clk's trunk is one node:
 
-| Figure | Release 1.0.1 (R16) | Release 1.1 (R21) | Target |
-|---|---|---|---|
-| Setup, func, SS / TT / FF | +18.8 / +172.0 / +230.9 ps | +49.7 / +146.7 / +190.8 ps | at least +45.5 ps at SS |
-| Hold, SS / TT / FF, both modes | +10.5 / +11.4 / +0.24 ps | +22.7 / +14.2 / +5.0 ps (+5.002 ps at FF) | at least +5 ps |
-| core_clk insertion at SS | 438 to 573 ps (SRAM pins to 618.6 ps) | 243 to 319 ps | at most 380 ps |
-| core_clk skew at SS, balanced sinks | 180.5 ps (135 ps at registers) | 76.1 ps (sign-off), 76 ps (`make clock-tree`) | at most 80 ps |
-| Clock power at the workload | 7.77 mW | 5.39 mW (31% lower) | 20% lower |
-| Power at the workload | 101.8 mW | 99.2 mW | |
-| Hold buffers | 3,227 | 1,000 | at most 1,600 |
-| SRAM clock pins | two ECO buffers, at most 30.1 ps of slew | in the tree, at most 38.8 / 27.6 / 22.0 ps at SS / TT / FF | at most 60 ps |
-| Router markers, loaded afresh | 452 (all on the old tree's spacing rule) | none (1,211 s at four threads, pin access run afresh) | none |
-| Cells placed | 47,515 | 44,129 | about 50,000 |
+- 42 islands of 21 spare cells each (inverters, buffers, two-input gates,
+  AOI21, OAI21, a multiplexer, two flip-flops of the design's kind, a clock
+  gate and tie cells), fixed after global placement, with every input tied
+  and every output open, placed so that every logic cell has each kind
+  within 40 um (Montuno-GCE design specification, section 12);
+- an ECO stage that routes only the nets of the cells that it adds or
+  changes, instead of the whole block;
+- a hold step whose threshold lies 3.5 ps above the hold target, the
+  spread that release 1.1's new route showed;
+- a GDS with no layer outside the kit's layer table, and a stack check
+  that fails on any such layer;
+- a release built end to end by its own recipe, from an empty build
+  folder in a clean clone.
 
-Each R21 figure is from sign-off or the own checks of `make signoff
-NUM_CORES=4` in a clean clone of commit fa6787d whose build stages were
-all current by content (`runs/R21.rst`), each R16 figure from R16's closing
-run. Release 1.0.1 stays buildable from its own commit (below).
+Release 1.2 is run R27, built by `make signoff NUM_CORES=4` in a clean
+clone from an empty build folder. It is **not signed off**: it misses two
+release targets that release 1.1 met. Setup at SS is +36.3 ps against the
+release target of +45.5 ps, missed by three attempts (R25, R26, R27), and
+the balanced-sink skew of core_clk at SS is 92.1 ps against 80 ps
+(`make clock-tree`; 92.1 ps by sign-off). Both stand in
+`signoff/pending` with their causes: the islands change the legalized
+placement and with it the trees, and the worst setup paths are the test
+enables of the transpose buffers' lane gate copies, which count from
+fabric_clk's mean arrival. Every limit of the requirements is met.
+Release 1.1 (commit 397398a) stays the signed-off release, and it was
+rebuilt from its commit in an empty build folder as run R22: SIGNOFF PASS,
+`record` 18 of 18, 93 of 94 figures equal to R21's.
 
-![Routed layout of R21](runs/img/routed_r21.png)
+![Finished layout of R27](runs/img/routed_r27.png)
 
-The picture is R21's finished database: the ten SRAM macros (yellow) in two
-rows of walls, the logic between them along the central spine and in the
-southern half, the M7 supply straps and the empty keep-out at the northeast
-corner.
+The picture is R27's finished database: the ten SRAM macros (yellow) in two
+rows of walls, the logic (blue) between them along the central spine and
+in the southern half, the 42 spare islands (magenta), the M7 supply straps
+and the empty keep-out at the northeast corner.
 
-**Release 1.0.1** is commit 721ac61 (run R16), the previous signed-off
-release (`SIGNOFF PASS`). It is release 1.0's database with one clock ECO
-and timing views fitted to the block. It is built from its own commit:
-`git checkout 721ac61`, then `make signoff NUM_CORES=8` with `build/`
-empty or linked to a cache. **Release 1.0** is commit 14de279 (run R15),
-built the same way from its commit. The table and text below, up to the
-Status section, give release 1.0.1's figures.
+## Releases
 
-![Routed layout](runs/img/routed_r16.png)
+Each release is built from its own commit by `make signoff NUM_CORES=4`
+(release 1.0.1 and 1.0 at `NUM_CORES=8`) in a clean clone beside the lock,
+with `build/` empty or linked to an empty cache folder.
 
-The picture is the finished database of run R16: the ten SRAM macros
-(yellow) in two rows of walls, the logic between them along the central
-spine, the M7 supply straps and the empty keep-out at the northeast corner.
-The two kernel stores are the middle pair of the north wall. Their new
-clock buffers sit at the top of the channel between them.
+| Release | Commit | Run | Verdict | Notes |
+|---|---|---|---|---|
+| 1.2 | 330ddde | R27 | not signed off (setup at SS and skew pending) | spare islands, ECO routing of changed nets only |
+| 1.1 | 397398a | R21, rebuilt as R22 | SIGNOFF PASS (`--release`, R21; R22 `record` 18 of 18) | planned clock tree |
+| 1.0.1 | 721ac61 | R16 | SIGNOFF PASS | clock ECO on release 1.0 |
+| 1.0 | 14de279 | R15 | SIGNOFF PASS | first release |
 
 ## Targets and results
 
-The table compares the requirements with the figures of R16, the closing
-run of release 1.0.1 (`runs/R16.rst`): `make signoff NUM_CORES=8` in a
-clean clone of commit 721ac61, whose build stages were all current by
-content, and `signoff run --release` on both configurations of the same
-build. The design figures are those of the ECO's database
-(`signoff/montuno_gce_eco.toml`).
+The table holds every target of the requirements and of the releases
+against R27, with the check that measures it.
 
-| Target | Requirement | Measured | Run |
+| Target | Requirement or release target | R27 | Measured by |
 |---|---|---|---|
-| Tile time | about 12,300 cycles or less | 9,760 cycles (`FIGURE tile_cycles`) | R16 |
-| Cells | about 50,000 | 47,515 standard cells placed (7,079.2 um2; 41,470 at synthesis), 10 macros | R16 |
-| Utilization at floorplan | 52% | 52.2% at the floorplan with taps (`make check-floorplan`); 54.1% routed | R16 |
-| Outline | about 1.1:1, fixed at RTL freeze | 212.112 x 194.400 um die (41,235 um2, the locked goal), 207.792 x 190.080 um core (1.093:1) | R16 |
-| SLVT share | at most 25% of cells | 7.0% of 55,921 cells with taps on the ECO's finished database (`make vt-share`) | R16 |
-| Setup, func, SS, 5% OCV, 27 ps | met | met: +18.8 ps at SS, +172.0 ps at TT, +230.9 ps at FF (sign-off) | R16 |
-| Hold, func and shift, SS, TT and FF | met | met: +10.5 ps at SS, +11.4 ps at TT, +0.24 ps at FF in both modes (sign-off) | R16 |
-| Setup, shift | met | met: +468.5 ps at SS (sign-off) | R16 |
-| Port-register skew | within 5% of the period of the clock's mean arrival, 45.45 ps at core_clk | met: 40.3 ps at SS (sign-off `clocks`) | R16 |
-| Clock-pin slew at TT | at most 60 ps | met: 49.1 ps at the register clock pins (sign-off `clocks`); the ten SRAM clock pins at most 30.1 ps at SS, 22.1 ps at TT (`make clock-tree`; 266.6 ps at SS in release 1.0) | R16 |
-| Static IR drop, VDD and VSS | at most 3% | 2.75% on VDD at the workload's 101.8 mW (sign-off `ir`); 2.70% and 2.61% on VDD and VSS by `make ir-report`; both estimates on the SRAM's typical-only view | R16 |
-| Stack | nothing on M8, M9, V7, V8 | no shape above M7 in the GDS (`make check-stack`) | R16 |
-| Routing | clean | no router violation, open or short (sign-off `routing`); LVS by trace passes; the kit deck found nothing on the windows it sampled, beside 50,529 markers of 16 rules that stock blocks break too (sign-off `drc`) | R16 |
-| Change after freeze | ports, pins, outline, logic and placement kept | 2 cells added, none moved, resized or removed, 91 nets counted as rerouted (3 routed anew, 88 tree nets with only their pin vias' taper flag dropped) (sign-off `frozen`) | R16 |
-| Timing views | never optimistic | no port optimistic at SS, TT or FF; pessimistic by at most 13.75 ps (`make views-check`) | R16 |
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** on both: release 1.0 (`montuno_gce`) 29 passed, not applicable frozen, antenna, rebuilt, levels, faults; the ECO (`montuno_gce-eco`) 30 passed with `frozen`, not applicable antenna, rebuilt, levels, faults. `--release` on the same build: SIGNOFF PASS on both, each `record` check matching `runs/signoff.csv` on 18 of 18 items | R16 |
+| Tile time | about 12,300 cycles or less | 9,760 cycles | sign-off `bench` |
+| Cells | about 50,000 | 45,054 standard cells placed, 882 of them spares, and 10 macros | sign-off `placement` |
+| Outline | about 1.1:1, fixed at RTL freeze | 212.112 x 194.400 um die (41,235 um2), 207.792 x 190.080 um core (1.093:1), as release 1.1 | sign-off `goals` |
+| Utilization at floorplan | 52% | 52.2% before the islands (`make check-floorplan`); 53.8% finished | check, sign-off |
+| SLVT share | at most 25% of cells | 6.6% of 53,460 cells with taps | `make vt-share` |
+| Setup, func | met at every corner; release: at least +45.5 ps at SS | +36.3 ps at SS (**missed**), +138.2 ps at TT, +186.0 ps at FF | sign-off `slack`, `goals` |
+| Hold, func and shift | met; release: at least +5 ps at every corner | +17.7 ps at SS, +12.5 ps at TT, +8.6 ps at FF | sign-off `slack`, `goals` |
+| Setup, shift | met | +591.8 ps at SS | sign-off `slack` |
+| Port-register skew | within 45.45 ps of the mean arrival at core_clk | 37.3 ps at SS | sign-off `clocks` |
+| Clock-pin slew | at most 60 ps at TT; SRAM clock pins at most 60 ps | 44.5 ps at the register clock pins; SRAM clock pins at most 40.1 / 27.4 / 21.8 ps at SS / TT / FF | sign-off `clocks`, `make clock-tree` |
+| core_clk insertion at SS | at most 380 ps | 239 to 331 ps | `make clock-tree` |
+| core_clk skew, balanced sinks | at most 80 ps | 92.1 ps at SS (**missed**), 73 ps at TT, 63 ps at FF; 92.1 ps by sign-off | `make clock-tree`, sign-off `goals` |
+| Clock power | at most 6.214 mW | 5.29 mW of 99.1 mW at the workload | sign-off `power`, `goals` |
+| Hold buffers | at most 1,600 | 1,009 (scan 308, functional 560, both 26, SRAM 115) | `make hold-buffers` |
+| Static IR drop | at most 3% | 2.51% (sign-off); `make ir-report` had not finished at this commit | sign-off `ir`, `make ir-report` |
+| Stack and layers | nothing on M8, M9, V7, V8; no GDS layer outside the kit's table | no shape above M7 and none off the layer table (R21's GDS fails on 26/0) | `make check-stack` |
+| Routing | clean | no violation, open or short; the kit's deck found no violation in the rules it judges (50,529 markers of the rules that stock blocks break too) | sign-off `routing`, `drc`, `lvs` |
+| Router markers, loaded afresh | none | not finished at this commit | `make router-markers` |
+| Spare cells | islands as planned, at most 2% of the cell area, every kind within 40 um of every logic cell, tied, fixed, outside the chains | 882 spares in 42 islands, 1.56% of the cell area, every kind within 35.40 um of every logic cell, ties, FIXED, don't-touch and scan clean | `make spare-cells` |
+| Nets the ECO stage changes | only those of its new or changed cells | 44 hold buffers added; 95 nets rerouted, the 88 nets of the new buffers and 7 that the router moved in its later iterations; 226 cells resized (threshold swaps, no wire change), none moved or removed | `make eco-frozen` |
+| Timing views | never optimistic | not finished at this commit | `make views-check` |
+| Release build | `make signoff` in a clean clone from an empty build folder | R27 (`runs/R27.rst` says how the clone's folder was used) | run record |
+| Release 1.1 rebuilt | SIGNOFF PASS, `record` 18 of 18 | R22: SIGNOFF PASS, 18 of 18 | run record |
+| Sign-off | SIGNOFF PASS | **SIGNOFF FAIL** on goals only: setup at SS and skew (27 passed); with the two pending rows the run is open, not signed off | `signoff run` |
 
-The design is **signed off** by the sign-off command at release 1.0.1.
-`signoff/pending` held no row at that release. Its hold margin at FF is thin (+0.24 ps),
-and the sign-off's coverage has the limits listed under Open below.
+Sign-off figures are from `make signoff NUM_CORES=4 SIGNOFF_FLAGS=--record`
+in the clone of R27 (commit 330ddde; later commits change only documents
+and records), the own checks from the same run.
 
 ## Status
 
-Closed: the specification and interface specification (`doc/`), the design
-review table, the bit-exact reference model with its accuracy figure and
-cycle schedule, the full RTL at two lanes, the self-checking testbench
-(twelve runs, all passing), coverage and mutants, RTL freeze, the flow from
-synthesis to GDS with the project's hooks (scan swap, stitching and the
-reorder of each chain by clock leaf, the scan-enable tree split,
-floorplan, power grid, clock tree with the SRAM clock pins on copies of
-their leaf buffers, the port registers balanced toward the mean arrival,
-far clock pins moved or given their own buffer, and early captures of
-short setup paths given their own buffer, routing on M1 to M7, and an ECO
-stage on the extracted routed block with threshold-voltage swaps that
-change no wire), whole sign-off runs on routed databases (R08, R11, R13,
-R14, R15), the own checks on the finished database (scan shift through
-every chain of the routed netlist, clock tree with the extracted wires, IR
-drop at the workload's toggles, hold buffers by kind, clock structure,
-SLVT share), and the hand-off views built by `make views` and read back by
-`make views-check`. Release 1.0.1 (R16) adds the clock ECO on release 1.0's
-database (`make clock-eco`), signed off with the frozen check against
-release 1.0, the SRAM clock pins in the own clock-tree check, and timing
-views fitted to the block and compared at every port and corner.
+Closed for release 1.2:
 
-R15 closed the last sign-off items of R13 and R14: setup at SS (-19.1 ps
-in R13) by the tree step's late captures and the ECO's swaps of the kernel
-words' launch tree buffers to SLVT, the clock slew at TT (81.4 ps in R13)
-by moving or buffering far clock pins, and the hold miss at FF that R14's
-route left (-0.4 ps; -1.3 ps in R15 before the ECO) by swapping the
-capture's tree buffers to SLVT.
+- Release 1.1 rebuilt by its own recipe from commit 397398a in an empty
+  build folder (R22): SIGNOFF PASS, `record` 18 of 18.
+- Spare cells: the plan (specification, section 12, reviewed by cases in
+  the design review, section 4), the islands in the flow
+  (`flow/spares.tcl`, after global placement), and the spare check, which
+  fails on release 1.1 and on a database whose spares lack their supplies,
+  and which CI runs on the placed database.
+- The ECO stage routes only the nets of the cells that it adds or changes.
+  The cause of the old blow-up was the extraction in the editing session,
+  which rewrites every wire (R24, with the router's own counts). On R27
+  its hold step added 44 buffers and routed 88 nets clean.
+- The hold step's threshold is 3.5 ps above the +5 ps target, from the
+  spread that R21's new route showed; hold at FF is +8.6 ps on R27.
+- The GDS holds no layer outside the kit's layer table, and the stack check
+  fails on any such layer (R21's GDS fails on 26/0).
 
-Open for release 1.1 (R21):
+Open:
 
-- Hold at FF meets the release target of +5 ps with 0.002 ps to spare
-  (`u_sequencer.chain_high_q[1][231]`, a scan hop). The ECO stage's hold
-  step adds a buffer only below +5 ps, so the margin sits on the target.
-- The hold step routes the whole block again (38 minutes at four threads).
-  With only the changed nets' wires removed, the router's first iteration
-  ran to over a million violations and that route was stopped (R09 saw the
-  same).
-- The ECO stage's database of R21 was made by its hold step in a separate
-  build folder, from the committed script and the same input, and copied
-  into the stage folder with the stage's stamp written from its inputs'
-  key (`runs/R21.rst`, section 5). The stage has not yet run end to end
-  from its own recipe.
-- The hand-off views of the release database were built again by the same
-  `make signoff`, and their read-back (`make views-check`) passed at SS,
-  TT and FF with no port optimistic (at FF, pessimism at most 16.57 ps on
-  input hold and 1.00 ps on outputs).
-- Most figures of the integration notes are from R21's first sign-off,
-  before the hold step (commit eee673e). The hold step moved one cell and
-  rerouted the block, so setup, hold and the port margins there differ
-  from the release database by a few picoseconds.
-
-Open for release 1.0.1:
-
-- The hold margin at FF is +0.24 ps in sign-off (R16; +0.23 ps in R15), on a scan hop, `u_engine.g_kernel[1].u_multiply.p_im[7]`
-  to the scan input of `u_pot_out.g_line[1].g_pos[1].pos_q[11]`. The path
-  that the ECO's hold swaps fixed, `u_sequencer.out_desc[22]` to
-  `u_pot_out.tile_desc[0][22]`, holds with 4.8 ps.
-- The capture pass leaves port registers alone; in R15 the first
-  flip-flop of scan chain 5, a multiply register, stayed at -10.3 ps at the
-  tree step and was closed only by the ECO's swaps. A pass that admits port
-  registers within the skew bound was not built.
-- The ECO stage's repair rounds (resizing, buffering) stay off: on this
-  block they fail (RSZ-0074 on one net's global route, or a crash in the
-  global router, `runs/R13.rst`). The swaps replace them only for the
-  misses that a threshold change can fix.
-- The timing models are fitted at the constraints' 4 fF output load and
-  for ideal or `BUFx2`-driven inputs, and each port is compared by its worst
-  path only. The `core_rst_n` arc is about 420 ps pessimistic where a chip
-  times that input by an input delay.
-- The ECO's detailed route writes the pin vias of 88 wide-spaced tree nets
-  back without their taper flag (same shapes). Loaded afresh, the router
-  marks 452 spacing faults between those nets and the rails that its own
-  route of release 1.0 did not mark. Sign-off's routing check passes both
-  databases.
-- DRC ran on the windows that the kit's deck samples, not on the whole die;
-  LVS is by trace, with no device extraction.
-- Four lanes are not built. The accuracy of the block floating point is
-  limited by the worst-case output shift to 1 LSB plus 2^-6 of the tile's
-  largest circular value (specification, section 2.5).
+- Setup at SS, +36.3 ps against the release target of +45.5 ps (pending,
+  three attempts: R25, R26, R27). The worst paths are the test enables of
+  the ten copies of the transpose buffers' lane gate (`ICGx8DC`), which
+  need 80 to 97 ps of setup and count from fabric_clk's mean arrival; no
+  LVT cell is left on them for the ECO stage's swaps.
+- core_clk skew at SS, 92.1 ps against 80 ps (pending, one attempt), between
+  `u_engine.e8_re[0][25]` (239.2 ps) and `u_xbuf.g_lane[0].word_q[104]`
+  (331.3 ps). The leaf balance of R27's tree ended 69.9 ps off the mean
+  (R21: 60.9 ps).
+- The ECO stage's repair rounds stay off: the resizer builds its trees from
+  the routed database's guides, which miss some pins (RSZ-0074), and
+  crashes without them (R24).
+- No trial metal-only change has been made with the spares, so the design
+  review's cases S1, S4 and S12 are covered by the plan's text only.
+- R27's build folder first built R26's stages up to placement at commit
+  8bb0712, whose inputs to those stages equal the release commit's
+  (`runs/R27.rst`).
+- DRC ran on the windows that the kit's deck samples, not on the whole die,
+  and LVS is by trace, with no device extraction. Four lanes are not built.
 
 RTL freeze: declared at commit ec51a2f (the tile input's registered port
-stage), the last RTL change; R08 to R15 were built from that RTL. Their
-misses lay in the clock tree and the last repair, none in the RTL. From
-the freeze on, an RTL change needs a reason from a report, a review or a
-failing test, written in its commit. The outline in the floorplan script
-is the frozen RTL's: 6,330.5 um2 of cells at scan-twin area and 14,044.8
-um2 of macros at 52% and about 1.1:1 give the 207.792 x 190.080 um core
-(51.6% at synthesis area), also a locked goal (`die_area_um2` at most
-41,235).
+stage), the last RTL change. From the freeze on, an RTL change needs a
+reason from a report, a review or a failing test, written in its commit.
 
 ## Running
 
@@ -199,6 +161,9 @@ Other targets:
 | `make signoff` | rebuilds everything to the finished GDS, runs the sign-off command on it and, beside it, the own checks and the hand-off views (`SIGNOFF_FLAGS=--record` also writes `runs/signoff.csv`) |
 | `make views views-check` | the hand-off views in `build/views` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) and their read-back |
 | `make scan-shift clock-tree hold-buffers clock-structure ir-report store-paths router-markers` | the own checks and reports on the finished database (`FINAL_ODB=` names another) |
+| `make spare-cells` | the spare islands against the specification's section 12 (`SPARE_45,054_ODB=` names the database; CI runs it on the placed one) |
+| `make check-stack` | no shape above M7 and no GDS layer outside the kit's layer table in the finished GDS (`STACK_GDS=` names another) |
+| `make eco-frozen` | the ECO stage's output against the routed database it started from, by sign-off's `frozen` check (`signoff/eco_frozen.toml`) |
 
 `build/` holds everything that is generated. It may be a link to a cache
 folder, and it is rebuilt from committed files.
@@ -221,6 +186,6 @@ OpenSTA, Verilator 5, Icarus Verilog 13, KLayout and Python 3 with NumPy.
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | OpenROAD-flow-scripts configuration and the project's Tcl hooks |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration, locked limits and open items |
+| `signoff/` | sign-off configurations (the block, and the ECO stage's frozen check), locked limits and open items |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | table of runs and a record of each run that decided something |
