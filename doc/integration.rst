@@ -31,8 +31,8 @@ its output against the routed database that it started from passed. Sign-off of 
 two release goals, setup at SS (+36.3 ps against +45.5 ps) and the
 balanced skew of ``core_clk`` (92.1 ps against 80 ps), and section 10 gives
 its figures. Each figure names the run that measured it. The block, IR,
-clock and sign-off figures are R27's. The port margins, the views' figures
-and the own IR check are those of release 1.1, run R21, measured on R21's
+clock and sign-off figures are R27's. The port margins and the views' figures
+are those of release 1.1, run R21, measured on R21's
 database before its ECO hold step (sign-off of commit eee673e), because
 R27's views had not been read back when these notes were revised. The pin,
 keep-out and grid figures that were measured on run R11 still hold and are
@@ -221,11 +221,9 @@ VDD    2.51% (17.5 mV)  a trunk clock buffer at (58.8, 119.6) um       0.49% (3.
 VSS    2.50% (17.5 mV)  the same buffer at (58.8, 119.3) um            0.50% (3.5 mV)
 =====  ===============  =============================================  ===============
 
-The project's own IR check of R21 counts the standard cells at the
-workload's toggles and each SRAM at 5 mW, 72.7 mW in all. On R21's database
-it found its worst points at the cells where R21's sign-off found them, with
-2.33% on VDD and 2.21% on VSS. It had not reported on R27 when these notes
-were revised.
+The project's own IR check of R27 counts the standard cells at the
+workload's toggles and each SRAM at 5 mW, 72.6 mW in all. It finds its
+worst points at the same place, with 2.48% on VDD and 2.48% on VSS.
 
 A drop in the chip grid at the strap ends adds to the block's own drop. If
 the chip holds the block to the same 3% in all, its grid may drop at most 3.5
