@@ -11,7 +11,7 @@ Montuno-GCE integration notes
 
 Montuno-GCE is one flat hard block for the chip's seven-metal ASAP7 stack. It
 uses M1 to M7 for signals and supplies and has no shape on M8, M9, V7 or V8.
-The delivered database is that of release 1.2, run R27 (commit 7a6f946).
+The delivered database is that of release 1.2, run R27 (built at commit 7a6f946, ECO stage and sign-off at commit 330ddde).
 Release 1.2 keeps the RTL, outline, pins, keep-out, macro placement, supply
 pins and clock-tree plan of release 1.1 (run R21), which kept those of
 release 1.0.1 (run R16). It adds 42 islands of spare cells for metal-only
