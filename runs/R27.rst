@@ -112,6 +112,7 @@ scripts)::
     hold_buffers: PASS  1009 hold buffers in 6_final.odb (limit 1600): scan 308, functional 560, functional+scan 26, sram 115
     spare_cells: PASS  882 spares in 42 islands in 6_final.odb, area 1.56 %, worst reach 35.40 um (limit 40 um), ties, FIXED, don't-touch and scan clean
     vt_share: 53460 cells, LVT 49927, SLVT 3533 (6.6 %), RVT 0, other 0, limit 25 %
+    ir_report: PASS  VDD 2.48% (17.4 mV at FILLER_435_1037 (58.752, 119.610) on M1); VSS 2.48% (17.3 mV ...)
 
 The ECO stage's frozen check (``make eco-frozen``, ``signoff/eco_frozen.toml``)
 passed 6 of 6 items: cells_added 44, cells_removed 0, cells_resized 226 (the
@@ -124,7 +125,7 @@ named.
 
 * Setup at SS (+36.3 ps) and the skew at SS (92.1 ps) miss their release
   targets and stand in the pending list with their causes.
-* The router-marker check, the IR report, the hand-off views and their
-  read-back had not finished when this record was written.
+* The router-marker check, the hand-off views and their read-back had not
+  finished when this record was written.
 * ``signoff run --release`` was not run on R27 before this record: with
   the two goals open it cannot pass.

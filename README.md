@@ -82,7 +82,7 @@ against R27, with the check that measures it.
 | core_clk skew, balanced sinks | at most 80 ps | 92.1 ps at SS (**missed**), 73 ps at TT, 63 ps at FF; 92.1 ps by sign-off | `make clock-tree`, sign-off `goals` |
 | Clock power | at most 6.214 mW | 5.29 mW of 99.1 mW at the workload | sign-off `power`, `goals` |
 | Hold buffers | at most 1,600 | 1,009 (scan 308, functional 560, both 26, SRAM 115) | `make hold-buffers` |
-| Static IR drop | at most 3% | 2.51% (sign-off); `make ir-report` had not finished at this commit | sign-off `ir`, `make ir-report` |
+| Static IR drop | at most 3% | 2.51% (sign-off); 2.48% on VDD and VSS by `make ir-report` | sign-off `ir`, `make ir-report` |
 | Stack and layers | nothing on M8, M9, V7, V8; no GDS layer outside the kit's table | no shape above M7 and none off the layer table (R21's GDS fails on 26/0) | `make check-stack` |
 | Routing | clean | no violation, open or short; the kit's deck found no violation in the rules it judges (50,529 markers of the rules that stock blocks break too) | sign-off `routing`, `drc`, `lvs` |
 | Router markers, loaded afresh | none | not finished at this commit | `make router-markers` |
