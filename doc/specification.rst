@@ -539,7 +539,8 @@ Each clock has one tree from its pin on the south edge (``core_clk`` at
 x = 101.2 um, ``fabric_clk`` at x = 100.5 um), built in the tree stage by
 the project's own script from LVT buffers and from copies of the design's
 clock gates. The flow's tree builder is not used. Every
-sink of a clock sits the same number of cells below its pin. The table
+sink of a clock sits the same number of cells below its pin, but for the
+delay buffers of early leaves (below). The table
 gives the levels from the pin down.
 
 =========  ====================================  =====================  ========================================
@@ -550,8 +551,8 @@ Trunk      BUFx8 to BUFx24                       at most 4 drivers      centroid
                                                                         lowest level, doubling up to one node
 Branch     BUFx6f to BUFx24, or a copy of the    at most 8 leaf         centroid of its loads, within a
            engine gate (ICGx3 to ICGx8DC)        drivers                half-perimeter of 50 um
-Leaf       BUFx4 to BUFx16f, or a copy of the    at most 24 sinks       centroid of its sinks, within a
-           sink's own gate (ICGx2 to ICGx8DC)                           half-perimeter of 36 um
+Leaf       BUFx4 to BUFx16f, or a copy of the    at most 24 sinks, 12   centroid of its sinks, within a
+           sink's own gate (ICGx2 to ICGx8DC)    below a second gate    half-perimeter of 36 um
 =========  ====================================  =====================  ========================================
 
 The design has 63 clock gates (``gce_clock_gate``, an ICGx1 after
@@ -584,7 +585,11 @@ Kernel-store SRAMs                     2         buffer               kernel gat
 Sinks are clustered by bisection across the longer side of their bounding
 box into equal parts, until each part holds at most the level's load count
 within its span. A spread group of sinks keeps at least six sinks together
-up to twice the leaf span, since a lightly loaded leaf runs early. Branches cluster the leaf drivers of
+up to twice the leaf span, since a lightly loaded leaf runs early. A gate copy below a copy of the
+engine gate takes at most 12 sinks: with 24, the ten copies of the lane
+gate ended at the largest gate (ICGx8DC) and still 29 ps after the mean
+of the sinks at SS in R27, and that gate's test-enable setup made their
+test enables the worst setup paths. Branches cluster the leaf drivers of
 one branch gate, or of none, in the same way, and the trunk clusters the
 branch drivers, level by level, up to one node that the root buffer drives.
 Each SRAM clock pin is a leaf of its own, with its driver 4 um to the side
@@ -609,7 +614,12 @@ SS goes up a size whatever its arrival, one within 10 ps of that bound
 never goes down, and a last round sizes up every driver still over it, so
 that the routed tree keeps the 60 ps limit at TT. The DC clock gates need
 30 to 40 ps more enable setup than ICGx1 to ICGx5, so they come last in a
-level's sizes.
+level's sizes. Sizing cannot slow a lightly loaded driver below the
+smallest size of its level, so a leaf still more than 20 ps before the
+mean of the leaves after the balance gets a BUFx2 in series at its input
+(``clkbuf_pad_<n>``), one a round, until none is. In R27, without this
+step, leaves of one to six sinks below lightly loaded engine gate copies
+stayed up to 66 ps before that mean and set the skew at SS (92.1 ps).
 
 The insertion at SS follows from the levels. With the estimated wires, the
 root and its wire to the top trunk node take about 40 ps, each trunk level

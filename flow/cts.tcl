@@ -41,6 +41,7 @@ detailed_placement
 estimate_parasitics -placement
 ::tree::balance core_clk 5 4.0 45.0
 ::tree::balance fabric_clk 5 4.0 45.0
+::tree::pad core_clk $::tree::pad_threshold $::tree::pad_rounds
 detailed_placement
 
 ################################################################################

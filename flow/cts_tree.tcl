@@ -35,6 +35,24 @@ set ::tree::trunk_sizes [dict create fabric_clk 8]
 # leaf span, since a lightly loaded leaf runs early.
 set ::tree::smallest      6
 
+# A leaf gate below a branch gate puts two gates between the trunk and its
+# sinks.  In R27 the ten copies of the transpose buffers' lane gate, below
+# copies of the engine gate, ended at the largest gate (ICGx8DC) with 23 or
+# 24 sinks each and still 29 ps later than the mean of core_clk's sinks at
+# SS, and the large gate's 80 to 97 ps of test-enable setup made their test
+# enables the worst setup paths.  Such a leaf takes half as many sinks.
+set ::tree::gated_leaf_size 12
+
+# Leaves that the balance leaves earlier than the mean of the leaves by more
+# than pad_threshold ps at SS, at their smallest size, get delay buffers in
+# series at their input, one a round.  In R27 lightly loaded copies of the
+# engine gate drove leaves of one to six sinks up to 66 ps before that mean,
+# which set the skew at SS (92.1 ps) and took 100 ps from the capture side
+# of the engine's stage-8 registers (+45.3 ps of setup).
+set ::tree::pad_threshold 20.0
+set ::tree::pad_rounds    6
+set ::tree::pad_master    BUFx2_ASAP7_75t_L
+
 set ::tree::masters [dict create \
     root          BUFx24_ASAP7_75t_L \
     trunk         BUFx16f_ASAP7_75t_L \
@@ -276,7 +294,8 @@ proc ::tree::leaves {sinks} {
         }
         if {![llength $registers]} continue
         set role [expr {$leaf_gate eq "NULL" ? "leaf" : "leaf_gate"}]
-        foreach cluster [bisect $registers $leaf_size $leaf_span $::tree::smallest] {
+        set size [expr {$leaf_gate ne "NULL" && $branch_gate ne "NULL" ? $::tree::gated_leaf_size : $leaf_size}]
+        foreach cluster [bisect $registers $size $leaf_span $::tree::smallest] {
             set driver [driver $role {*}[centroid $cluster] $leaf_gate]
             set iterms {}
             foreach member $cluster { lappend iterms [lindex $member 0] }
@@ -553,6 +572,72 @@ proc ::tree::balance {clock_net rounds tolerance slew_limit} {
         utl::info FLW 1208 "$clock_net slew round $round: $resized drivers over $slew_limit ps resized"
         if {$resized == 0} break
     }
+}
+
+################################################################################
+# Delay of early leaves
+################################################################################
+
+# A delay buffer at x y between net and the leaf's input.
+proc ::tree::pad_leaf {inst} {
+    variable block
+    variable db
+    variable count
+    set master [$db findMaster $::tree::pad_master]
+    if {$master eq "NULL"} { utl::error FLW 1214 "no master $::tree::pad_master" }
+    incr count
+    set name "clkbuf_pad_$count"
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block "${name}_clk"]
+    $net setSigType CLOCK
+    set input [input $inst]
+    set above [$input getNet]
+    attach $input $net
+    [$buffer findITerm A] connect $above
+    [$buffer findITerm Y] connect $net
+    set box [$inst getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+}
+
+proc ::tree::pad {clock_net threshold rounds} {
+    variable leaf_drivers
+    set leaves [dict get $leaf_drivers $clock_net]
+    set ::tree::level_drivers [lmap inst $leaves { $inst getName }]
+    set weights [dict create]
+    foreach inst $leaves { dict set weights $inst [sinks_below $inst] }
+    set stages [dict create]
+    for {set round 1} {$round <= $rounds} {incr round} {
+        estimate_parasitics -placement
+        sta::worst_slack_cmd max
+        set total 0.0
+        set weight 0
+        set arrival [dict create]
+        foreach inst $leaves {
+            set time [arrival [output_pin $inst]]
+            dict set arrival $inst $time
+            set total [expr {$total + $time * [dict get $weights $inst]}]
+            incr weight [dict get $weights $inst]
+        }
+        set mean [expr {$total / $weight}]
+        set padded 0
+        set earliest 0.0
+        dict for {inst time} $arrival {
+            set error [expr {$time - $mean}]
+            set earliest [expr {min($earliest, $error)}]
+            if {$error < -$threshold} {
+                pad_leaf $inst
+                dict incr stages $inst
+                incr padded
+            }
+        }
+        utl::info FLW 1215 [format "%s pad round %d: mean %.1f ps, earliest leaf %.1f ps off, %d leaves padded" \
+            $clock_net $round $mean $earliest $padded]
+        if {$padded == 0} break
+    }
+    set buffers 0
+    dict for {inst count} $stages { incr buffers $count }
+    utl::info FLW 1216 [format "%s: %d delay buffers on %d early leaves" $clock_net $buffers [dict size $stages]]
 }
 
 ################################################################################

@@ -52,7 +52,11 @@ foreach port {core_clk fabric_clk} {
                 incr dummy_loads
             } elseif {[string match BUF* $master] || [string match INV* $master]} {
                 dict incr sizes [regsub {_ASAP7.*} $master ""]
-                if {[string match delaybuf* [$inst getName]]} { incr delay_buffers }
+                # delaybuf*: the flow's tree builder; clkbuf_pad_*: the
+                # project's tree step, in front of early leaves.
+                if {[string match delaybuf* [$inst getName]] || [string match clkbuf_pad_* [$inst getName]]} {
+                    incr delay_buffers
+                }
                 set output [[$inst findITerm Y] getNet]
                 if {$output ne "NULL"} { lappend pending [list $output [expr {$depth + 1}] $gates_above] }
             } elseif {[string match ICG* $master] && $pin eq "CLK"} {
