@@ -62,16 +62,19 @@ route: grt
 # nothing is missed, a round does not improve the worst slack or ECO_ROUNDS
 # have run.  The best round's database is kept.  ORFS's run target pipes its
 # log through tee, so each round's written database is its verdict.
-# The repair rounds are off: on R13's routed database every repair that
-# changes a net either found a broken tree in the global routes read back
-# (RSZ-0074) or, with none loaded, crashed in the global router (signal 11).
-# ECO_ROUNDS=3 runs them.  Between the balance and the repair rounds, the vt
+# The repair rounds are off by default.  They once stopped with RSZ-0074 or
+# crashed in the global router (R13, R24), because the repair ran without
+# the global router's incremental session; with it, one round on R27's
+# database resized 90 cells, routed 115 nets again with no violation and
+# took 31 minutes at 4 threads, but left the worst setup path (a gate copy's
+# test enable, which sizing does not reach) 1.3 ps worse, so the loop below
+# would have kept round 0 (R28).  ECO_ROUNDS=3 runs them.  Between the
+# balance and the repair rounds, the vt
 # step chooses threshold-voltage swaps on the extracted block, which change
 # no wire, and the vt_apply step puts them into round 0's database in a
 # session of its own (flow/eco.tcl).  The hold_pad step then buffers the
 # hold paths that the swaps leave near the release target and routes only
-# the nets that it changed.  The repair rounds still fail as above without
-# any extraction in the session (R24).
+# the nets that it changed.
 ECO_ROUNDS ?= 0
 ECO_RUN     = $(BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
 ECO_STATUS  = $(FLOW_RESULTS)/5_4_eco.status

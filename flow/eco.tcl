@@ -287,26 +287,15 @@ proc fill_again {fill} {
 # gives every net a guide, but the detailed router takes a net with wires
 # as routed and routes only the others in its first iterations, as long as
 # no extraction has rewritten the wires in the session (see above).
-proc route_changed {label cells pins fill {global incremental}} {
+proc route_changed {label cells pins fill} {
     global route_args
     set changed [changed_nets $cells $pins]
     foreach net $changed {
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
-    if {$global eq "incremental"} {
-        global_route -end_incremental -allow_congestion \
-            -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-    } else {
-        source $::env(PRE_GLOBAL_ROUTE_TCL)
-        set access_args {}
-        append_env_var access_args dbProcessNode -db_process_node 1
-        append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-        append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-        pin_access {*}$access_args
-        global_route -allow_congestion -congestion_iterations 30 -verbose \
-            -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-    }
+    global_route -end_incremental -allow_congestion \
+        -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
     utl::info FLW 982 "$label: [llength $changed] signal nets routed again"
     detailed_route {*}$route_args
 
@@ -389,31 +378,26 @@ if {$step eq "repair"} {
     set fill [fill_places]
     remove_fillers
 
-    # No global routes are loaded ahead of the repair.  The routes read back
-    # with the routed database gave one net a tree that reached 1 of its 5
-    # pins, and the repair stopped with RSZ-0074 (R12, and R13 with a new
-    # global route in the session and with placement estimates alike).  The
-    # changed nets are estimated from placement, every other net keeps its
-    # extracted parasitics, read again over the estimate, and the block is
-    # routed globally afresh after the repair.
-    estimate_parasitics -placement
-    foreach scene [sta::scenes] { read_spef -corner $scene $::spef }
+    # The global router's incremental session is opened on the routed
+    # database before the repair, as in the balance and hold steps, and
+    # closed by the route of the changed nets.  Without it the resizer took
+    # the guides in the database for global routes: one net's guides missed
+    # its driver's pin (RSZ-0074, R12, R13, R24), and where no global route
+    # was set up in the session, rebuffering crashed in
+    # GlobalRouter::getPinGridPositions (R13, signal 11).  With it, R28's
+    # round on R27's database resized 90 cells and routed 115 nets again
+    # with no violation.
+    global_route -start_incremental
     repair_design_helper
 
-    # Setup is repaired by sizing, Vt and pin swaps only.  Rebuffering still
-    # took its trees from the global router and crashed in
-    # GlobalRouter::getPinGridPositions (R13, signal 11).  Hold buffers go in
-    # only where hold fails, with the flow's margin.  Both failures come
-    # without any extraction too (R24, on R21's database): the resizer takes
-    # the guides in the database for global routes, and crashes where no
-    # global route is set up in the session, or finds a net whose guides
-    # miss its driver's pin (scan_enable_net_459, RSZ-0074).
+    # Setup is repaired by sizing, Vt and pin swaps only, and hold buffers
+    # go in only where hold fails, with the flow's margin.
     set ::env(SKIP_GATE_CLONING) 1
     repair_timing_helper -setup -skip_buffering -skip_buffer_removal
     if {[lindex [worst_slacks] 1] < 0} { repair_timing_helper -hold }
     buffer_outputs
     utl::info FLW 981 "[legalize $cells] cells new, resized or moved by the ECO"
-    route_changed "ECO repair" $cells $nets $fill afresh
+    route_changed "ECO repair" $cells $nets $fill
 }
 
 ################################################################################
