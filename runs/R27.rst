@@ -126,6 +126,20 @@ named.
 * Setup at SS (+36.3 ps) and the skew at SS (92.1 ps) miss their release
   targets and stand in the pending list with their causes.
 * The router-marker check, the hand-off views and their read-back had not
-  finished when this record was written.
+  finished when this record was first written; they ran later in the same
+  clone and build folder (``make router-markers views views-check
+  store-paths NUM_CORES=4``, every stage found current)::
+
+    router_markers: PASS  no router marker (6_final.odb, pin access run afresh, anchor _14931_, ... 1401 s)
+    PASS  views                  14 files (GDS, LEF, netlist, 2 SDC, 3 corners of Liberty, SPEF and clock arrival)
+    views_readback lef: PASS
+    views_readback: SS wrapper worst slack setup 55.8 ps, hold 35.8 ps (paths in build/views/readback/paths_SS.txt)
+    PASS  input hold ideal       145 ports, model less flat  -20.05 (ahb_hwdata[0]) to   -1.00 ps (tile_desc[20])
+    views_readback: PASS
+
+  Every model figure is pessimistic against the flat block (model less
+  flat from -20.1 to -1.0 ps at SS), none optimistic. The views were
+  written one corner a session (``flow/views.tcl``), from an SDC without
+  ``set_driving_cell``.
 * ``signoff run --release`` was not run on R27 before this record: with
   the two goals open it cannot pass.
