@@ -552,7 +552,7 @@ Trunk      BUFx8 to BUFx24                       at most 4 drivers      centroid
 Branch     BUFx6f to BUFx24, or a copy of the    at most 8 leaf         centroid of its loads, within a
            engine gate (ICGx3 to ICGx8DC)        drivers                half-perimeter of 50 um
 Leaf       BUFx4 to BUFx16f, or a copy of the    at most 24 sinks, 12   centroid of its sinks, within a
-           sink's own gate (ICGx2 to ICGx8DC)    below a second gate    half-perimeter of 36 um
+           sink's own gate (ICGx2 to ICGx5)      below a second gate    half-perimeter of 36 um
 =========  ====================================  =====================  ========================================
 
 The design has 63 clock gates (``gce_clock_gate``, an ICGx1 after
@@ -613,8 +613,10 @@ for up to five rounds. A driver whose loads see more than 45 ps of slew at
 SS goes up a size whatever its arrival, one within 10 ps of that bound
 never goes down, and a last round sizes up every driver still over it, so
 that the routed tree keeps the 60 ps limit at TT. The DC clock gates need
-30 to 40 ps more enable setup than ICGx1 to ICGx5, so they come last in a
-level's sizes. Sizing cannot slow a lightly loaded driver below the
+30 to 40 ps more enable setup than ICGx1 to ICGx5, so they come last in
+the branch level's sizes, and a leaf gate copy stops at ICGx5 (in R27 the
+balance took the lane gate copies to ICGx8DC, whose 92.9 ps of test-enable
+setup left the worst setup paths at +36.3 ps). Sizing cannot slow a lightly loaded driver below the
 smallest size of its level, so a leaf still more than 20 ps before the
 mean of the leaves after the balance gets a BUFx2 in series at its input
 (``clkbuf_pad_<n>``), one a round, until none is. In R27, without this

@@ -65,12 +65,15 @@ set ::tree::masters [dict create \
 
 # Sizes that the balance may choose from at each level, weakest first.  The
 # larger gates (DC) need 30 to 40 ps more enable setup at SS, so they come
-# last and are taken only by a late or slow gate copy.
+# last and are taken only by a late or slow branch gate copy.  A leaf gate
+# copy stops at ICGx5: in R27 the worst setup paths were the test enables
+# of lane gate copies that the balance had taken to ICGx8DC (92.9 ps of
+# setup against a 909 ps bound), and with the delay buffers of early
+# leaves a late leaf no longer sets the skew alone.
 set ::tree::sizes [dict create \
     leaf        {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L
                  BUFx16f_ASAP7_75t_L} \
-    leaf_gate   {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
-                 ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L} \
+    leaf_gate   {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L} \
     branch      {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L
                  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
     branch_gate {ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L
