@@ -259,8 +259,13 @@ or run that covers it. Run R17 is the first build of the planned tree.
      - Resizing cannot slow the lightest drivers below the smallest size,
        and upsizing a leaf loads its branch after the branch was balanced.
      - Moderate
-     - The balance prints the farthest driver of each level each round;
-       the routed skew is the judge.
+     - The balance prints the farthest driver of each level each round.
+       In R27 the lightest leaves stayed up to 66 ps early and set the
+       skew at SS (92.1 ps); since then a leaf still more than 20 ps
+       before the leaves' mean gets BUFx2 delay buffers in series at its
+       input (section 9.4), and a gate copy below a second gate takes at
+       most 12 sinks. On R27's placement that gave 21 buffers on 19
+       leaves and estimated sinks within 285 to 334 ps (R29's tree step).
      - Own clock-tree check, skew at SS on the routed block
    * - C14
      - A chain that crosses from fabric_clk to core_clk would hop between
@@ -375,8 +380,9 @@ The plan for spare cells and metal-only changes (Montuno-GCE design
 specification, section 12) was reviewed by a reviewer who had only the
 requirements and that section, and who broke it by concrete cases. The
 findings are listed with the fix taken into the plan and what covers it. A
-trial metal-only change has not been run, so the cases that only such a
-change can show stay open in the last column.
+trial metal-only change with a spare buffer was run on R27's finished
+block (R31); the cases that need a spare flip-flop stay open in the last
+column.
 
 .. list-table::
    :header-rows: 1
@@ -477,5 +483,10 @@ change can show stay open in the last column.
        registers by name.
      - Moderate
      - Section 12.4 gives the spare check the change's list of used spares
-       and maps the flip-flops to the new registers by name.
-     - Open: a trial change
+       (``SPARE_CELLS_USED``) and maps the flip-flops to the new registers
+       by name.
+     - R31: a trial change with one spare buffer passed the frozen check
+       (no cell added, removed, resized or moved, 3 nets rerouted); the
+       spare check failed on it without the list and passed with it. Open:
+       no whole sign-off of a changed database, and no equivalence with
+       a used spare flip-flop

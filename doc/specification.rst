@@ -844,9 +844,17 @@ the tie nets ``spare_<island>_low`` and ``spare_<island>_high``.
 A change is a script on the released database. It clears the don't-touch
 marks of the spares that it uses, disconnects their inputs from the tie
 nets and connects them, and their outputs, to the logic. The wires of the
-changed nets are then removed and only those nets are routed, by the ECO
-stage's routing step. No cell is added, moved or resized, and fill cells
-stay where they are.
+changed nets are then removed and only those nets are routed, in the
+global router's incremental session. No cell is added, moved or resized,
+and fill cells stay where they are. ``make metal-eco
+METAL_ECO_CHANGE=<script>`` runs a change on the finished database
+(``flow/metal_eco.tcl``), stops if it added, removed, moved or resized a
+cell, and writes ``7_metal_eco.odb`` with its extraction; ``make
+metal-eco-frozen`` judges it with sign-off's frozen check
+(``signoff/metal_eco.toml``), and ``make spare-cells
+SPARE_CELLS_ODB=<database> SPARE_CELLS_USED="<spares>"`` with the spare
+check. The trial change ``eco/trial_spare_buffer.tcl`` puts one island
+buffer in series on a net and leaves the function as it is (R31).
 
 A spare flip-flop's clock goes to the nearest leaf net of the register's
 class, that is a leaf of the same clock below copies of the same gates. A

@@ -242,3 +242,24 @@ final-image: finish
 	  $(OPENROAD) flow/layout_shapes.tcl
 	klayout -zz -r flow/layout_image.py -rd shapes=$(FLOW_REPORTS)/final_shapes.txt \
 	  -rd out=$(FLOW_REPORTS)/final.png
+
+################################################################################
+# Metal-only change
+################################################################################
+
+# A change script (METAL_ECO_CHANGE) on the finished block, routed on its
+# own changed nets (flow/metal_eco.tcl, design specification section 12.4),
+# then compared with its start by sign-off's frozen check.  Not a stage:
+# it writes 7_metal_eco.odb beside the finished database.
+METAL_ECO_CHANGE ?= eco/trial_spare_buffer.tcl
+METAL_ECO_OUT    ?= build/signoff_metal_eco
+
+.PHONY: metal-eco metal-eco-frozen
+metal-eco: finish
+	rm -f $(FLOW_RESULTS)/7_metal_eco.odb $(FLOW_RESULTS)/7_metal_eco.spef
+	METAL_ECO_SCRIPT=$(abspath $(METAL_ECO_CHANGE)) METAL_ECO_INPUT=6_final.odb METAL_ECO_OUTPUT=7_metal_eco.odb \
+	  $(BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/metal_eco.tcl RUN_LOG_NAME_STEM=7_metal_eco
+	test -f $(FLOW_RESULTS)/7_metal_eco.odb -a -f $(FLOW_RESULTS)/7_metal_eco.spef
+
+metal-eco-frozen:
+	$(SIGNOFF) run signoff/metal_eco.toml --only frozen --out $(METAL_ECO_OUT)

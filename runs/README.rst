@@ -13,7 +13,7 @@ Each run is listed with the furthest stage it reached. Timing is at the slow
 corner (SS, 0.63 V, 100 C) with 5% OCV and 27 ps of setup uncertainty, ideal
 clocks before the clock tree; hold is at the fast corner. Overflow is from
 the global-route estimate. R08's, R11's, R13's, R14's, R15's, R16's, R18's, R19's, R21's, R22's and R27's figures are sign-off's, on the extracted
-layout; R12's are the ECO stage's first extraction; R28's are the ECO stage's own extraction; R09's are the ECO stage's own extraction, read back for each
+layout; R12's are the ECO stage's first extraction; R28's and R31's are the ECO step's own extraction; R09's are the ECO stage's own extraction, read back for each
 corner, and R10's are from before the tree step's repair, where it was
 stopped; R17's and R20's are the tree or global-route stage's own, on estimated wires. DRC counts the errors that sign-off judges. Cells count standard cells without
 taps or fill.
@@ -49,6 +49,7 @@ R25    b23d847      global route     -12.5 ps     n/a         n/a         n/a   
 R26    8bb0712      clock tree       +20.6 ps     n/a         +10.0 ps    n/a       n/a    n/a
 R27    330ddde      sign-off (open)  +36.3 ps     0 ps        +8.6 ps     0         0      45,054 cells placed
 R28    see record   ECO trial        +34.6 ps     n/a         +8.6 ps     n/a       n/a    90 resized, 115 nets rerouted
+R31    see record   metal-only ECO   +35.9 ps     n/a         +8.6 ps     n/a       n/a    one spare used, 3 nets rerouted
 =====  ===========  ===============  ===========  ==========  ==========  ========  =====  =================
 
 2. Records
@@ -79,6 +80,7 @@ R28    see record   ECO trial        +34.6 ps     n/a         +8.6 ps     n/a   
 * ``R26.rst`` : release 1.2 build with the islands after global placement
 * ``R27.rst`` : release 1.2, spare islands and one fabric_clk trunk node
 * ``R28.rst`` : one ECO repair round on R27's databases, in the global router's incremental session
+* ``R31.rst`` : trial metal-only change on R27's finished block
 * ``VIEWS.rst`` : hand-off views of R11 and their read-back
 
 3. Recorded figures

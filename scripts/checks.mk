@@ -25,6 +25,7 @@ VT_ODB                 ?= $(FINAL_ODB)
 STORE_ODB              ?= $(FINAL_ODB)
 STORE_CORNERS          ?= SS TT FF
 SPARE_CELLS_ODB        ?= $(FINAL_ODB)
+SPARE_CELLS_USED       ?=
 
 .PHONY: clock-structure xsim check-stack scan-shift clock-tree hold-buffers router-markers ir-report vt-share \
         store-paths spare-cells
@@ -125,7 +126,7 @@ store-paths:
 spare-cells:
 	@mkdir -p $(CHECK_DIR)/spare_cells
 	@log=$(CHECK_DIR)/spare_cells/openroad.log; \
-	  SPARE_CELLS_ODB=$(SPARE_CELLS_ODB) \
+	  SPARE_CELLS_ODB=$(SPARE_CELLS_ODB) SPARE_CELLS_USED="$(SPARE_CELLS_USED)" \
 	  SPARE_CELLS_REPORT=$(CHECK_DIR)/spare_cells/$(basename $(notdir $(SPARE_CELLS_ODB))).txt \
 	  openroad -exit -no_init -threads $(CHECK_THREADS) scripts/spare_cells.tcl > $$log 2>&1; status=$$?; \
 	  verdict=$$(grep '^spare_cells: ' $$log | tail -n 1); \

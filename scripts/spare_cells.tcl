@@ -17,6 +17,11 @@ proc setting {name default} {
 
 set odb    [setting SPARE_CELLS_ODB $results/6_final.odb]
 set report [setting SPARE_CELLS_REPORT $project_dir/build/checks/spare_cells/[file rootname [file tail $odb]].txt]
+# Spares that a metal-only change used (design specification, section
+# 12.4): they are connected to the logic, so their ties, don't-touch marks
+# and scan state are not judged, and they no longer count for the reach.
+# Their names, placement and supplies still are.
+set used [setting SPARE_CELLS_USED ""]
 
 # Island contents
 set island_kinds {
@@ -155,7 +160,14 @@ set reach_um 40.0
 set reach    [expr {round($reach_um * $dbu)}]
 set bin_size $reach
 foreach kind $kind_names { set points($kind) {} }
+foreach name $used {
+    if {![info exists island_of($name)]} { fault names "used spare $name is not a spare of this database" }
+}
+set free_spares {}
 foreach inst $spares {
+    if {[$inst getName] ni $used} { lappend free_spares $inst }
+}
+foreach inst $free_spares {
     lassign [centre $inst] x y
     set kind $kind_of([$inst getName])
     lappend points($kind) [list $x $y]
@@ -257,7 +269,7 @@ foreach island $islands {
 }
 
 # Spare pins
-foreach inst $spares {
+foreach inst $free_spares {
     set name   [$inst getName]
     set island $island_of($name)
     set kind   $kind_of($name)
@@ -292,7 +304,7 @@ foreach inst $spares {
     }
     set status [$inst getPlacementStatus]
     if {$status ni {FIRM LOCKED}} { fault placement "[$inst getName] is $status, not FIXED" }
-    if {![$inst isDoNotTouch]} { fault dont_touch "[$inst getName] not don't-touch" }
+    if {![$inst isDoNotTouch] && [$inst getName] ni $used} { fault dont_touch "[$inst getName] not don't-touch" }
 }
 foreach net $tie_nets {
     if {![$net isDoNotTouch]} { fault dont_touch "[$net getName] not don't-touch" }
@@ -339,7 +351,7 @@ set chain_spares 0
 foreach name [array names chain_net] {
     foreach iterm [$chain_net($name) getITerms] {
         set inst [$iterm getInst]
-        if {![info exists island_of([$inst getName])]} continue
+        if {![info exists island_of([$inst getName])] || [$inst getName] in $used} continue
         incr chain_spares
         fault scan "scan chain net $name reaches [$inst getName]/[[$iterm getMTerm] getName]"
     }
@@ -348,7 +360,7 @@ foreach name [array names chain_net] {
 # Spare flops
 set spare_flops 0
 set flop_faults 0
-foreach inst $spares {
+foreach inst $free_spares {
     if {$kind_of([$inst getName]) ne "flop"} continue
     incr spare_flops
     set si [$inst findITerm SI]
@@ -365,6 +377,8 @@ foreach inst $spares {
 # Summary
 set summary {}
 lappend summary [format "spares       %d cells in %d islands (%d expected)" [llength $spares] [llength $islands] $island_count]
+lappend summary [format "used         %d spares used by a change, not judged for ties, marks or scan: %s" \
+                     [llength $used] [expr {[llength $used] ? [join $used ,] : "none"}]]
 lappend summary [format "area         spares %.2f um2, standard cells %.2f um2, share %.2f %% (limit %.1f %%)" \
                      $spare_um2 $logic_um2 $spare_pct $area_limit_pct]
 lappend summary [format "reach        %d logic cells, every kind within %.0f um, worst per kind:" \
