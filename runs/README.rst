@@ -49,6 +49,7 @@ R25    b23d847      global route     -12.5 ps     n/a         n/a         n/a   
 R26    8bb0712      clock tree       +20.6 ps     n/a         +10.0 ps    n/a       n/a    n/a
 R27    330ddde      sign-off (open)  +36.3 ps     0 ps        +8.6 ps     0         0      45,054 cells placed
 R28    see record   ECO trial        +34.6 ps     n/a         +8.6 ps     n/a       n/a    90 resized, 115 nets rerouted
+R29    f5ef459      global route     +25.9 ps     n/a         +10.0 ps    0         n/a    on R27's placement
 R31    see record   metal-only ECO   +35.9 ps     n/a         +8.6 ps     n/a       n/a    one spare used, 3 nets rerouted
 =====  ===========  ===============  ===========  ==========  ==========  ========  =====  =================
 
@@ -80,6 +81,7 @@ R31    see record   metal-only ECO   +35.9 ps     n/a         +8.6 ps     n/a   
 * ``R26.rst`` : release 1.2 build with the islands after global placement
 * ``R27.rst`` : release 1.2, spare islands and one fabric_clk trunk node
 * ``R28.rst`` : one ECO repair round on R27's databases, in the global router's incremental session
+* ``R29.rst`` : delay buffers for early leaves, on R27's placement
 * ``R31.rst`` : trial metal-only change on R27's finished block
 * ``VIEWS.rst`` : hand-off views of R11 and their read-back
 
