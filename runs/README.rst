@@ -12,7 +12,7 @@ Montuno-GCE runs
 Each run is listed with the furthest stage it reached. Timing is at the slow
 corner (SS, 0.63 V, 100 C) with 5% OCV and 27 ps of setup uncertainty, ideal
 clocks before the clock tree; hold is at the fast corner. Overflow is from
-the global-route estimate. R08's, R11's, R13's, R14's, R15's, R16's, R18's, R19's, R21's, R22's and R27's figures are sign-off's, on the extracted
+the global-route estimate. R08's, R11's, R13's, R14's, R15's, R16's, R18's, R19's, R21's, R22's, R27's and R30's figures are sign-off's, on the extracted
 layout; R12's are the ECO stage's first extraction; R28's and R31's are the ECO step's own extraction; R09's are the ECO stage's own extraction, read back for each
 corner, and R10's are from before the tree step's repair, where it was
 stopped; R17's and R20's are the tree or global-route stage's own, on estimated wires. DRC counts the errors that sign-off judges. Cells count standard cells without
@@ -50,6 +50,7 @@ R26    8bb0712      clock tree       +20.6 ps     n/a         +10.0 ps    n/a   
 R27    330ddde      sign-off (open)  +36.3 ps     0 ps        +8.6 ps     0         0      45,054 cells placed
 R28    see record   ECO trial        +34.6 ps     n/a         +8.6 ps     n/a       n/a    90 resized, 115 nets rerouted
 R29    f5ef459      global route     +25.9 ps     n/a         +10.0 ps    0         n/a    on R27's placement
+R30    457fa64      sign-off (open)  +34.9 ps     0 ps        +4.8 ps     0         0      45,158 cells placed
 R31    see record   metal-only ECO   +35.9 ps     n/a         +8.6 ps     n/a       n/a    one spare used, 3 nets rerouted
 =====  ===========  ===============  ===========  ==========  ==========  ========  =====  =================
 
@@ -82,6 +83,7 @@ R31    see record   metal-only ECO   +35.9 ps     n/a         +8.6 ps     n/a   
 * ``R27.rst`` : release 1.2, spare islands and one fabric_clk trunk node
 * ``R28.rst`` : one ECO repair round on R27's databases, in the global router's incremental session
 * ``R29.rst`` : delay buffers for early leaves, on R27's placement
+* ``R30.rst`` : release 1.2 build, delay buffers for early leaves
 * ``R31.rst`` : trial metal-only change on R27's finished block
 * ``VIEWS.rst`` : hand-off views of R11 and their read-back
 
@@ -91,7 +93,7 @@ R31    see record   metal-only ECO   +35.9 ps     n/a         +8.6 ps     n/a   
 ``signoff.csv`` holds the main figures of the last whole sign-off run of
 each configuration. It is written by ``signoff run --record`` and not
 edited. The rows of ``montuno_gce`` were written by the whole sign-off run
-of R27 at commit 330ddde (``make signoff SIGNOFF_FLAGS=--record`` in a clean
+of R30 at commit 457fa64 (``make signoff SIGNOFF_FLAGS=--record`` in a clean
 clone), and the sign-off check ``record`` compares later runs with them.
 R22 was compared with the rows that R21 had written.
 The rows of ``montuno_gce-eco`` are from the clock ECO's first whole run in

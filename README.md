@@ -27,23 +27,21 @@ release 1.1's clock-tree plan except that fabric_clk's trunk is one node:
 - a release built end to end by its own recipe, from an empty build
   folder in a clean clone.
 
-Release 1.2 is run R27, built by `make signoff NUM_CORES=4` in a clean
-clone from an empty build folder. It is **not signed off**: it misses two
-release targets that release 1.1 met. Setup at SS is +36.3 ps against the
-release target of +45.5 ps, missed by three attempts (R25, R26, R27), and
-the balanced-sink skew of core_clk at SS is 92.1 ps against 80 ps
-(`make clock-tree`; 92.1 ps by sign-off). Both stand in
-`signoff/pending` with their causes: the islands change the legalized
-placement and with it the trees, and the worst setup paths are the test
-enables of the transpose buffers' lane gate copies, which count from
-fabric_clk's mean arrival. Every limit of the requirements is met.
-Release 1.1 (commit 397398a) stays the signed-off release, and it was
-rebuilt from its commit in an empty build folder as run R22: SIGNOFF PASS,
-`record` 18 of 18, 93 of 94 figures equal to R21's.
+Release 1.2 is run R30, built by `make signoff NUM_CORES=4` in a clean
+clone from an empty build folder (`runs/R30.rst` says at which commits its
+stages ran). It is **not signed off**: sign-off gives SIGNOFF FAIL on two
+release goals only (27 checks passed). Setup at SS is +34.9 ps against the
+release target of +45.5 ps (four attempts missed it; the best was R27's
++36.3 ps), and hold at FF is +4.80 ps against +5 ps (one attempt). Both
+stand in `signoff/pending` with their causes. Every limit of the
+requirements is met. The skew target, missed by R27 (92.1 ps), is met by
+R30 (43.3 ps). Release 1.1 (commit 397398a) stays the signed-off release;
+it was rebuilt from its commit in an empty build folder as run R22:
+SIGNOFF PASS, `record` 18 of 18.
 
-![Finished layout of R27](runs/img/routed_r27.png)
+![Finished layout of R30](runs/img/routed_r30.png)
 
-The picture is R27's finished database: the ten SRAM macros (yellow) in two
+The picture is R30's finished database: the ten SRAM macros (yellow) in two
 rows of walls, the logic (blue) between them along the central spine and
 in the southern half, the 42 spare islands (magenta), the M7 supply straps
 and the empty keep-out at the northeast corner.
@@ -56,7 +54,7 @@ with `build/` empty or linked to an empty cache folder.
 
 | Release | Commit | Run | Verdict | Notes |
 |---|---|---|---|---|
-| 1.2 | 330ddde | R27 | not signed off (setup at SS and skew pending) | spare islands, ECO routing of changed nets only |
+| 1.2 | 457fa64 | R30 | not signed off (setup at SS and hold at FF pending) | spare islands, metal-only change flow, ECO routing of changed nets only |
 | 1.1 | 397398a | R21, rebuilt as R22 | SIGNOFF PASS (`--release`, R21; R22 `record` 18 of 18) | planned clock tree |
 | 1.0.1 | 721ac61 | R16 | SIGNOFF PASS | clock ECO on release 1.0 |
 | 1.0 | 14de279 | R15 | SIGNOFF PASS | first release |
@@ -64,38 +62,42 @@ with `build/` empty or linked to an empty cache folder.
 ## Targets and results
 
 The table holds every target of the requirements and of the releases
-against R27, with the check that measures it.
+against R30, with the check that measures it.
 
-| Target | Requirement or release target | R27 | Measured by |
+| Target | Requirement or release target | R30 | Measured by |
 |---|---|---|---|
 | Tile time | about 12,300 cycles or less | 9,760 cycles | sign-off `bench` |
-| Cells | about 50,000 | 45,054 standard cells placed, 882 of them spares, and 10 macros | sign-off `placement` |
+| Cells | about 50,000 | 45,158 standard cells placed, 882 of them spares, and 10 macros | sign-off `placement` |
 | Outline | about 1.1:1, fixed at RTL freeze | 212.112 x 194.400 um die (41,235 um2), 207.792 x 190.080 um core (1.093:1), as release 1.1 | sign-off `goals` |
-| Utilization at floorplan | 52% | 52.2% before the islands (`make check-floorplan`); 53.8% finished | check, sign-off |
-| SLVT share | at most 25% of cells | 6.6% of 53,460 cells with taps | `make vt-share` |
-| Setup, func | met at every corner; release: at least +45.5 ps at SS | +36.3 ps at SS (**missed**), +138.2 ps at TT, +186.0 ps at FF | sign-off `slack`, `goals` |
-| Hold, func and shift | met; release: at least +5 ps at every corner | +17.7 ps at SS, +12.5 ps at TT, +8.6 ps at FF | sign-off `slack`, `goals` |
-| Setup, shift | met | +591.8 ps at SS | sign-off `slack` |
-| Port-register skew | within 45.45 ps of the mean arrival at core_clk | 37.3 ps at SS | sign-off `clocks` |
-| Clock-pin slew | at most 60 ps at TT; SRAM clock pins at most 60 ps | 44.5 ps at the register clock pins; SRAM clock pins at most 40.1 / 27.4 / 21.8 ps at SS / TT / FF | sign-off `clocks`, `make clock-tree` |
-| core_clk insertion at SS | at most 380 ps | 239 to 331 ps | `make clock-tree` |
-| core_clk skew, balanced sinks | at most 80 ps | 92.1 ps at SS (**missed**), 73 ps at TT, 63 ps at FF; 92.1 ps by sign-off | `make clock-tree`, sign-off `goals` |
-| Clock power | at most 6.214 mW | 5.29 mW of 99.1 mW at the workload | sign-off `power`, `goals` |
-| Hold buffers | at most 1,600 | 1,009 (scan 308, functional 560, both 26, SRAM 115) | `make hold-buffers` |
-| Static IR drop | at most 3% | 2.51% (sign-off); 2.48% on VDD and VSS by `make ir-report` | sign-off `ir`, `make ir-report` |
+| Utilization at floorplan | 52% | 52.2% before the islands (`make check-floorplan`) | check |
+| SLVT share | at most 25% of cells | 7.0% of 53,564 cells with taps | `make vt-share` |
+| Setup, func | met at every corner; release: at least +45.5 ps at SS | +34.9 ps at SS (**missed**), +140.2 ps at TT, +192.5 ps at FF | sign-off `slack`, `goals` |
+| Hold, func and shift | met; release: at least +5 ps at every corner | +24.8 ps at SS, +15.0 ps at TT, +4.80 ps at FF (**missed** by 0.2 ps) | sign-off `slack`, `goals` |
+| Setup, shift | met | +590.9 ps at SS | sign-off `slack` |
+| Port-register skew | within 45.45 ps of the mean arrival at core_clk | 37.0 ps | sign-off `clocks` |
+| Clock-pin slew | at most 60 ps at TT; SRAM clock pins at most 60 ps | 48.3 ps at the register clock pins (TT); SRAM clock pins at most 53.9 / 36.5 / 27.5 ps at SS / TT / FF | sign-off `clocks`, `make clock-tree` |
+| core_clk insertion at SS | at most 380 ps | 244 to 287 ps | `make clock-tree` |
+| core_clk skew, balanced sinks | at most 80 ps | 43.3 ps at SS, 33 ps at TT, 29 ps at FF | `make clock-tree`, sign-off `goals` |
+| Clock power | at most 6.214 mW | 5.32 mW of 99.1 mW at the workload | sign-off `power`, `goals` |
+| Hold buffers | at most 1,600 | 1,026 (scan 333, functional 472, both 21, SRAM 200) | `make hold-buffers` |
+| Static IR drop | at most 3% | 2.29% (sign-off); 2.26% on VDD and 2.21% on VSS by `make ir-report` | sign-off `ir`, `make ir-report` |
 | Stack and layers | nothing on M8, M9, V7, V8; no GDS layer outside the kit's table | no shape above M7 and none off the layer table (R21's GDS fails on 26/0) | `make check-stack` |
-| Routing | clean | no violation, open or short; the kit's deck found no violation in the rules it judges (50,529 markers of the rules that stock blocks break too) | sign-off `routing`, `drc`, `lvs` |
-| Router markers, loaded afresh | none | not finished at this commit | `make router-markers` |
-| Spare cells | islands as planned, at most 2% of the cell area, every kind within 40 um of every logic cell, tied, fixed, outside the chains | 882 spares in 42 islands, 1.56% of the cell area, every kind within 35.40 um of every logic cell, ties, FIXED, don't-touch and scan clean | `make spare-cells` |
-| Nets the ECO stage changes | only those of its new or changed cells | 44 hold buffers added; 95 nets rerouted, the 88 nets of the new buffers and 7 that the router moved in its later iterations; 226 cells resized (threshold swaps, no wire change), none moved or removed | `make eco-frozen` |
-| Timing views | never optimistic | not finished at this commit | `make views-check` |
-| Release build | `make signoff` in a clean clone from an empty build folder | R27 (`runs/R27.rst` says how the clone's folder was used) | run record |
+| Routing | clean | no violation, open or short | sign-off `routing`, `drc`, `lvs` |
+| Router markers, loaded afresh | none | none | `make router-markers` |
+| Spare cells | islands as planned, at most 2% of the cell area, every kind within 40 um of every logic cell, tied, fixed, outside the chains | 882 spares in 42 islands, 1.57% of the cell area, every kind within 34.91 um of every logic cell, ties, FIXED, don't-touch and scan clean | `make spare-cells` |
+| Nets the ECO stage changes | only those of its new or changed cells | 25 hold buffers added, 50 nets routed again; frozen check 6 of 6 | `make metal-eco metal-eco-frozen` | a metal-only change script (`METAL_ECO_CHANGE=`, default `eco/trial_spare_buffer.tcl`) on the finished database, routed on its changed nets, and sign-off's `frozen` check of it (`signoff/metal_eco.toml`) |
+| `make eco-frozen` |
+| Metal-only change | no cell added, moved or resized | trial on R27 (R31): one spare buffer used, 3 nets rerouted, 0 cells added, removed, resized or moved | `make metal-eco metal-eco-frozen` |
+| Timing views | never optimistic | none optimistic (model less flat down to -16.2 ps) | `make views-check` |
+| Release build | `make signoff` in a clean clone from an empty build folder | R30 | run record |
 | Release 1.1 rebuilt | SIGNOFF PASS, `record` 18 of 18 | R22: SIGNOFF PASS, 18 of 18 | run record |
-| Sign-off | SIGNOFF PASS | **SIGNOFF FAIL** on goals only: setup at SS and skew (27 passed); with the two pending rows the run is open, not signed off | `signoff run` |
+| Sign-off | SIGNOFF PASS | **SIGNOFF FAIL** on goals only: setup at SS and hold at FF (27 passed) | `signoff run` |
 
 Sign-off figures are from `make signoff NUM_CORES=4 SIGNOFF_FLAGS=--record`
-in the clone of R27 (commit 330ddde; later commits change only documents
-and records), the own checks from the same run.
+in the clone of R30 (commit 457fa64; later commits change only documents,
+records, the pending list and `runs/signoff.csv`), the own checks from the
+same run. The integration notes (`doc/integration.rst`) still give R27's
+and R21's figures where they name them.
 
 ## Status
 
@@ -108,34 +110,37 @@ Closed for release 1.2:
   (`flow/spares.tcl`, after global placement), and the spare check, which
   fails on release 1.1 and on a database whose spares lack their supplies,
   and which CI runs on the placed database.
-- The ECO stage routes only the nets of the cells that it adds or changes.
-  The cause of the old blow-up was the extraction in the editing session,
-  which rewrites every wire (R24, with the router's own counts). On R27
-  its hold step added 44 buffers and routed 88 nets clean.
-- The hold step's threshold is 3.5 ps above the +5 ps target, from the
-  spread that R21's new route showed; hold at FF is +8.6 ps on R27.
+- The ECO stage routes only the nets of the cells that it adds or changes
+  (R24; R30: 25 buffers, 50 nets).
+- The ECO stage's repair step runs in the global router's incremental
+  session; the old RSZ-0074 stop and global-router crash came from
+  running without it (R28). The rounds stay off by default, since sizing
+  does not reach the worst paths.
+- A metal-only change flow (`make metal-eco`, `flow/metal_eco.tcl`) and
+  its frozen check (`signoff/metal_eco.toml`); a trial with one spare
+  buffer on R27 passed with no cell added, removed, resized or moved
+  (R31).
+- core_clk skew at SS, 43.3 ps (R30), after delay buffers in front of the
+  leaves that stay early (specification, section 9.4).
 - The GDS holds no layer outside the kit's layer table, and the stack check
   fails on any such layer (R21's GDS fails on 26/0).
 
 Open:
 
-- Setup at SS, +36.3 ps against the release target of +45.5 ps (pending,
-  three attempts: R25, R26, R27). The worst paths are the test enables of
-  the ten copies of the transpose buffers' lane gate (`ICGx8DC`), which
-  need 80 to 97 ps of setup and count from fabric_clk's mean arrival; no
-  LVT cell is left on them for the ECO stage's swaps.
-- core_clk skew at SS, 92.1 ps against 80 ps (pending, one attempt), between
-  `u_engine.e8_re[0][25]` (239.2 ps) and `u_xbuf.g_lane[0].word_q[104]`
-  (331.3 ps). The leaf balance of R27's tree ended 69.9 ps off the mean
-  (R21: 60.9 ps).
-- The ECO stage's repair rounds stay off: the resizer builds its trees from
-  the routed database's guides, which miss some pins (RSZ-0074), and
-  crashes without them (R24).
-- No trial metal-only change has been made with the spares, so the design
-  review's cases S1, S4 and S12 are covered by the plan's text only.
-- R27's build folder first built R26's stages up to placement at commit
-  8bb0712, whose inputs to those stages equal the release commit's
-  (`runs/R27.rst`).
+- Setup at SS, +34.9 ps in R30 against +45.5 ps (pending, four attempts;
+  best R27 +36.3 ps). The worst paths are `scan_en` into the test enables
+  of clock gate copies at `ICGx8DC` (80 to 97 ps of library setup): in
+  R30 the engine gate copies at the branch level. A tree whose branch gate
+  copies also stop at `ICGx5` read +35.7 ps after the tree repair on R27's
+  placement (R30: +12.3 ps) and has not been routed.
+- Hold at FF, +4.80 ps in R30 against +5 ps (pending, one attempt), on the
+  input port path `scan_in[3]` into `u_engine.e1_tag[7]`: sign-off read
+  3.8 ps less than the ECO stage's own +8.6 ps, beyond the 3.5 ps spread
+  that the hold step allows.
+- `signoff run --release` has not been run on R30 (two goals open).
+- The design review's cases S1 and S4 (a spare flip-flop on a gated leaf
+  and its scan stitching) need a trial change with a spare flip-flop; the
+  changed database of R31 had no whole sign-off run.
 - DRC ran on the windows that the kit's deck samples, not on the whole die,
   and LVS is by trace, with no device extraction. Four lanes are not built.
 
@@ -161,7 +166,7 @@ Other targets:
 | `make signoff` | rebuilds everything to the finished GDS, runs the sign-off command on it and, beside it, the own checks and the hand-off views (`SIGNOFF_FLAGS=--record` also writes `runs/signoff.csv`) |
 | `make views views-check` | the hand-off views in `build/views` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) and their read-back |
 | `make scan-shift clock-tree hold-buffers clock-structure ir-report store-paths router-markers` | the own checks and reports on the finished database (`FINAL_ODB=` names another) |
-| `make spare-cells` | the spare islands against the specification's section 12 (`SPARE_45,054_ODB=` names the database; CI runs it on the placed one) |
+| `make spare-cells` | the spare islands against the specification's section 12 (`SPARE_CELLS_ODB=` names the database; CI runs it on the placed one) |
 | `make check-stack` | no shape above M7 and no GDS layer outside the kit's layer table in the finished GDS (`STACK_GDS=` names another) |
 | `make eco-frozen` | the ECO stage's output against the routed database it started from, by sign-off's `frozen` check (`signoff/eco_frozen.toml`) |
 
@@ -186,6 +191,7 @@ OpenSTA, Verilator 5, Icarus Verilog 13, KLayout and Python 3 with NumPy.
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | OpenROAD-flow-scripts configuration and the project's Tcl hooks |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configurations (the block, and the ECO stage's frozen check), locked limits and open items |
+| `signoff/` | sign-off configurations (the block, the ECO stage's and the metal-only change's frozen checks), locked limits and open items |
+| `eco/` | metal-only change scripts |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | table of runs and a record of each run that decided something |
