@@ -42,6 +42,7 @@ set ::tree::smallest      6
 # SS, and the large gate's 80 to 97 ps of test-enable setup made their test
 # enables the worst setup paths.  Such a leaf takes half as many sinks.
 set ::tree::gated_leaf_size 12
+set ::tree::gated_branch_size 4
 
 # Leaves that the balance leaves earlier than the mean of the leaves by more
 # than pad_threshold ps at SS, at their smallest size, get delay buffers in
@@ -76,8 +77,7 @@ set ::tree::sizes [dict create \
     leaf_gate   {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L} \
     branch      {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L
                  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
-    branch_gate {ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L
-                 ICGx8DC_ASAP7_75t_L} \
+    branch_gate {ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L} \
     trunk       {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
                  BUFx24_ASAP7_75t_L}]
 
@@ -333,7 +333,8 @@ proc ::tree::branches {leaves} {
     set placed [dict create]
     dict for {branch_gate members} $groups {
         set role [expr {$branch_gate eq "NULL" ? "branch" : "branch_gate"}]
-        foreach cluster [bisect $members $branch_size $branch_span] {
+        set size [expr {$branch_gate eq "NULL" ? $branch_size : $::tree::gated_branch_size}]
+        foreach cluster [bisect $members $size $branch_span] {
             set driver [driver $role {*}[centroid $cluster] $branch_gate]
             set registers {}
             foreach member $cluster {
