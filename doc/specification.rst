@@ -668,11 +668,13 @@ way, up to two a pin, where the pin keeps 60 ps of setup: in R19 an SRAM
 address read +10.0 ps of hold at FF at global route and +2.5 ps after
 routing, the worst hold of the block. The ECO stage's threshold swaps
 aim at the release targets of +45.5 ps of setup at SS and +5 ps of hold
-at FF. A hold path that the swaps leave under +8.5 ps, with 65.5 ps of
+at FF. A hold path that the swaps leave under +9.0 ps, with 65.5 ps of
 setup, gets a BUFx2 before its endpoint (R21: one hop between two gate
-copies' leaves 48 ps apart at FF). The 3.5 ps above the target is the most
-that R21's new route after that step moved hold at FF on an endpoint under
-12 ps. Only the nets of the new buffers lose their wires and are routed
+copies' leaves 48 ps apart at FF). The 4.0 ps above the target covers the
+largest gap seen between the step's own extraction and sign-off at FF:
+R21's new route after that step moved hold at FF by up to 3.5 ps on an
+endpoint under 12 ps, and in R30 an input port path that the step read at
++8.6 ps read +4.80 ps at sign-off (3.8 ps). Only the nets of the new buffers lose their wires and are routed
 again, along the incremental global route, and the step times the block
 from an extraction made in an earlier session, since an extraction rewrites
 every wire of its session's database (run R24).

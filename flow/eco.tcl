@@ -413,15 +413,18 @@ if {$step eq "repair"} {
 # are placed, and only their nets are routed again.  The buffers are named
 # hold_eco<N> and count as hold buffers.
 #
-# The step picks endpoints up to 3.5 ps above the target.  In R21 the new
-# route after the step moved hold at FF by up to 3.5 ps on the endpoints
-# that had been under 12 ps (sign-off before and after the step), and
-# left the next endpoint, chain_high_q[1][231] at its scan input, on the
-# target itself (+5.002 ps).
+# The step picks endpoints up to hold_spread above the target: the largest
+# gap seen between the step's own extraction and sign-off at FF.  In R21
+# the new route after the step moved hold at FF by up to 3.5 ps on the
+# endpoints that had been under 12 ps (sign-off before and after the step),
+# and left the next endpoint, chain_high_q[1][231] at its scan input, on
+# the target itself (+5.002 ps).  With 3.5 ps, R30's step left scan_in[3]
+# into u_engine.e1_tag[7] at +8.6 ps on its extraction, and sign-off read
+# +4.80 ps there: a gap of 3.8 ps, so the spread is now 4.0 ps.
 if {$step eq "hold_pad"} {
     set ::setup_target 45.5
     set ::hold_target  5.0
-    set hold_spread    3.5
+    set hold_spread    4.0
     set fast [lindex [sta::scenes] end]
     set cells [cell_places]
     set nets [net_pins]
