@@ -12,8 +12,8 @@ Montuno-GCE runs
 Each run is listed with the furthest stage it reached. Timing is at the slow
 corner (SS, 0.63 V, 100 C) with 5% OCV and 27 ps of setup uncertainty, ideal
 clocks before the clock tree; hold is at the fast corner. Overflow is from
-the global-route estimate. R08's, R11's, R13's, R14's, R15's, R16's, R18's, R19's, R21's, R22's, R27's and R30's figures are sign-off's, on the extracted
-layout; R12's are the ECO stage's first extraction; R28's and R31's are the ECO step's own extraction; R09's are the ECO stage's own extraction, read back for each
+the global-route estimate. R08's, R11's, R13's, R14's, R15's, R16's, R18's, R19's, R21's, R22's, R27's, R30's and R32's figures are sign-off's, on the extracted
+layout; R12's are the ECO stage's first extraction; R28's, R31's and R33's are the ECO step's own extraction; R09's are the ECO stage's own extraction, read back for each
 corner, and R10's are from before the tree step's repair, where it was
 stopped; R17's and R20's are the tree or global-route stage's own, on estimated wires. DRC counts the errors that sign-off judges. Cells count standard cells without
 taps or fill.
@@ -52,6 +52,8 @@ R28    see record   ECO trial        +34.6 ps     n/a         +8.6 ps     n/a   
 R29    f5ef459      global route     +25.9 ps     n/a         +10.0 ps    0         n/a    on R27's placement
 R30    457fa64      sign-off (open)  +34.9 ps     0 ps        +4.8 ps     0         0      45,158 cells placed
 R31    see record   metal-only ECO   +35.9 ps     n/a         +8.6 ps     n/a       n/a    one spare used, 3 nets rerouted
+R32    4418399      sign-off (open)  +34.8 ps     0 ps        +8.5 ps     0         0      45,370 cells placed
+R33    see record   ECO trial        +28.6 ps     n/a         +8.6 ps     n/a       n/a    109 resized, 134 nets rerouted
 =====  ===========  ===============  ===========  ==========  ==========  ========  =====  =================
 
 2. Records
@@ -85,6 +87,8 @@ R31    see record   metal-only ECO   +35.9 ps     n/a         +8.6 ps     n/a   
 * ``R29.rst`` : delay buffers for early leaves, on R27's placement
 * ``R30.rst`` : release 1.2 build, delay buffers for early leaves
 * ``R31.rst`` : trial metal-only change on R27's finished block
+* ``R32.rst`` : release 1.2 build, branch gate copies stopped at ICGx5
+* ``R33.rst`` : one ECO repair round on R32's databases
 * ``VIEWS.rst`` : hand-off views of R11 and their read-back
 
 3. Recorded figures
