@@ -490,3 +490,56 @@ column.
        spare check failed on it without the list and passed with it. Open:
        no whole sign-off of a changed database, and no equivalence with
        a used spare flip-flop
+
+5. Setup and hold of release 1.2's builds
+=========================================
+
+The release 1.2 builds R27, R30 and R32 and the ECO trial R33 showed four
+more causes. Each is listed with its fix and what judges it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - The tree's balance sized clock gate copies up to ``ICGx8DC``, whose
+       test-enable setup is 80 to 97 ps at SS against 45 to 50 ps for
+       ``ICGx2`` to ``ICGx5``, and their test enables made the worst setup
+       paths: the lane gate copies at the leaf level in R27 (+36.3 ps),
+       the engine gate copies at the branch level in R30 (+34.9 ps).
+     - Serious
+     - Leaf and branch gate copies stop at ``ICGx5``, and a gated branch
+       drives at most four leaves (specification, section 9.4).
+     - R32's sign-off: no clock gate on a path under the +45.5 ps target
+   * - B2
+     - The placement repair builds the scan-enable tree by slew alone: in
+       R32 it took 290 ps at SS from the port to the farthest scan enables,
+       with stages of up to 90 ps over wires of 60 um and more, and 889
+       scan-enable pins lay under the +45.5 ps target (+34.8 ps).
+     - Serious
+     - A tree built by place from the port, with nodes at the point of
+       their region nearest to their driver and repeaters at most 50 um
+       apart (specification, section 10).
+     - On R32's global placement with estimated wires: worst scan-enable
+       path +100.2 ps before, +186.3 ps after. Sign-off of a build with
+       it: open
+   * - B3
+     - Sizing on the routed block does not shorten a long wire, and the
+       rerouted nets of the resized drivers lost more than sizing gained
+       (R33: +35.5 ps to +28.6 ps).
+     - Moderate
+     - The ECO stage's repair rounds stay off (``ECO_ROUNDS`` 0).
+     - R33
+   * - B4
+     - The hold step's threshold, 3.5 ps above the target, was below the
+       gap between the step's extraction and sign-off in R30: an input
+       port path read +8.6 ps in the step and +4.80 ps at sign-off.
+     - Moderate
+     - The threshold lies 4.0 ps above the target (specification,
+       section 9).
+     - Sign-off ``goals`` (``hold_slack_ns``) of a build with it: open
