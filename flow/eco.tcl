@@ -283,6 +283,38 @@ proc fill_again {fill} {
     utl::info FLW 976 "fill: $kept of [dict size $fill] cells back in place, $added new"
 }
 
+# The detailed route of the changed nets.  In R34 it stopped in its second
+# iteration with DRT-1231 on u_engine.u_twiddle1.e5_im[38]/D, a pin of a
+# net that the hold step had not changed, which had no access point beside
+# a new hold buffer.  The router names such pins only in its messages, so
+# they are read from them: each named pin's net loses its wires too, and
+# the route runs again, up to three times.
+proc eco_detailed_route {} {
+    global route_args
+    detailed_route {*}$route_args
+}
+proc route_detailed {} {
+    set block [ord::get_db_block]
+    for {set attempt 1} {1} {incr attempt} {
+        set failed [catch {tee -variable output eco_detailed_route} message]
+        if {!$failed} return
+        if {$message ne "DRT-1231" || $attempt > 3} { error $message }
+        set names [lsort -unique [lmap {line name} [regexp -all -inline {Pin (\S+) does not have access point} $output] { set name }]]
+        if {![llength $names]} { utl::error FLW 971 "DRT-1231 named no pin" }
+        foreach name $names {
+            set name [string map [list "\\" ""] $name]
+            set slash [string last / $name]
+            set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+            set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $name [expr {$slash + 1}] end]]}]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { utl::error FLW 972 "DRT-1231 on $name, which is no connected pin" }
+            set net [$iterm getNet]
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+            utl::info FLW 970 "DRT-1231 on $name: net [$net getName] routed again (attempt $attempt)"
+        }
+    }
+}
+
 # Only the changed nets lose their wires.  The incremental global route
 # gives every net a guide, but the detailed router takes a net with wires
 # as routed and routes only the others in its first iterations, as long as
@@ -297,13 +329,13 @@ proc route_changed {label cells pins fill} {
     global_route -end_incremental -allow_congestion \
         -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
     utl::info FLW 982 "$label: [llength $changed] signal nets routed again"
-    detailed_route {*}$route_args
+    route_detailed
 
     # Rerouted nets can break the antenna rules again.
     set rounds 0
     while {[check_antennas] && $rounds < 3} {
         repair_antennas
-        detailed_route {*}$route_args
+        route_detailed
         incr rounds
     }
     check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
