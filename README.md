@@ -11,7 +11,8 @@ block is placed flat on a seven-metal ASAP7 stack (M1 to M7) at 1.1 GHz.
 **Release 1.2** adds what a block needs to take a change after tape-out in
 metal only, on the frozen RTL and with release 1.1's outline, pins,
 keep-out and macro placement, so that its LEF is a drop-in, and with
-release 1.1's clock-tree plan except that fabric_clk's trunk is one node:
+release 1.1's clock-tree plan except that fabric_clk's trunk is one node
+and clock gate copies stop at `ICGx5`:
 
 - 42 islands of 21 spare cells each (inverters, buffers, two-input gates,
   AOI21, OAI21, a multiplexer, two flip-flops of the design's kind, a clock
@@ -20,31 +21,43 @@ release 1.1's clock-tree plan except that fabric_clk's trunk is one node:
   within 40 um (Montuno-GCE design specification, section 12);
 - an ECO stage that routes only the nets of the cells that it adds or
   changes, instead of the whole block;
-- a hold step whose threshold lies 3.5 ps above the hold target, the
-  spread that release 1.1's new route showed;
+- a hold step whose threshold lies 4.0 ps above the hold target, the
+  largest gap seen between the step's own extraction and sign-off;
 - a GDS with no layer outside the kit's layer table, and a stack check
   that fails on any such layer;
 - a release built end to end by its own recipe, from an empty build
   folder in a clean clone.
 
-Release 1.2 is run R30, built by `make signoff NUM_CORES=4` in a clean
-clone from an empty build folder (`runs/R30.rst` says at which commits its
-stages ran). It is **not signed off**: sign-off gives SIGNOFF FAIL on two
-release goals only (27 checks passed). Setup at SS is +34.9 ps against the
-release target of +45.5 ps (four attempts missed it; the best was R27's
-+36.3 ps), and hold at FF is +4.80 ps against +5 ps (one attempt). Both
-stand in `signoff/pending` with their causes. Every limit of the
-requirements is met. The skew target, missed by R27 (92.1 ps), is met by
-R30 (43.3 ps). Release 1.1 (commit 397398a) stays the signed-off release;
-it was rebuilt from its commit in an empty build folder as run R22:
-SIGNOFF PASS, `record` 18 of 18.
+The last finished release 1.2 build is run R32, built by `make signoff
+NUM_CORES=4` in a clean clone from an empty build folder at commit 4418399,
+whose stage inputs are those of commit ae0a598 up to the route. It is **not
+signed off**: setup at SS is +34.8 ps against the release target of
++45.5 ps. Five release 1.2 builds missed that target (the best was R27's
++36.3 ps), and it stands in `signoff/pending` with its cause: in R32 all
+889 scan-enable pins under the target lie on the placement repair's
+scan-enable tree, which takes 290 ps at SS. Every other target, hold at FF
+included (+8.52 ps), is met in R32. Sign-off of R32 gave SIGNOFF FAIL on
+`goals` only, where besides setup it found the pending row of a goal that
+R32 meets (skew), which its commit still listed. Release 1.1 (commit
+397398a) stays the signed-off release; it was rebuilt from its commit in an
+empty build folder as run R22: SIGNOFF PASS, `record` 18 of 18.
+
+Two builds were running at this commit and are not reported here: R34,
+release 1.2 rebuilt from R32's routed database at commit ae0a598 with the
+hold step's 4.0 ps spread and a retry for pins without router access
+(its first attempt stopped with DRT-1231 in the hold step's route), and
+R35, a build from an empty folder at the head of main with the scan-enable
+tree built by place from the port (specification, section 10), which read
++186.3 ps on the worst scan-enable path at placement with ideal clocks
+against +100.2 ps for the repair's tree.
 
 ![Finished layout of R30](runs/img/routed_r30.png)
 
-The picture is R30's finished database: the ten SRAM macros (yellow) in two
-rows of walls, the logic (blue) between them along the central spine and
-in the southern half, the 42 spare islands (magenta), the M7 supply straps
-and the empty keep-out at the northeast corner.
+The picture is R30's finished database, whose floorplan, islands and macros
+R32 shares: the ten SRAM macros (yellow) in two rows of walls, the logic
+(blue) between them along the central spine and in the southern half, the
+42 spare islands (magenta), the M7 supply straps and the empty keep-out at
+the northeast corner.
 
 ## Releases
 
@@ -54,7 +67,7 @@ with `build/` empty or linked to an empty cache folder.
 
 | Release | Commit | Run | Verdict | Notes |
 |---|---|---|---|---|
-| 1.2 | 457fa64 | R30 | not signed off (setup at SS and hold at FF pending) | spare islands, metal-only change flow, ECO routing of changed nets only |
+| 1.2 | ae0a598 (R32 at 4418399, same stage inputs up to the route) | R32 | not signed off (setup at SS pending) | spare islands, metal-only change flow, ECO routing of changed nets only |
 | 1.1 | 397398a | R21, rebuilt as R22 | SIGNOFF PASS (`--release`, R21; R22 `record` 18 of 18) | planned clock tree |
 | 1.0.1 | 721ac61 | R16 | SIGNOFF PASS | clock ECO on release 1.0 |
 | 1.0 | 14de279 | R15 | SIGNOFF PASS | first release |
@@ -62,42 +75,41 @@ with `build/` empty or linked to an empty cache folder.
 ## Targets and results
 
 The table holds every target of the requirements and of the releases
-against R30, with the check that measures it.
+against R32, with the check that measures it.
 
-| Target | Requirement or release target | R30 | Measured by |
+| Target | Requirement or release target | R32 | Measured by |
 |---|---|---|---|
 | Tile time | about 12,300 cycles or less | 9,760 cycles | sign-off `bench` |
-| Cells | about 50,000 | 45,158 standard cells placed, 882 of them spares, and 10 macros | sign-off `placement` |
+| Cells | about 50,000 | 45,370 standard cells placed, 882 of them spares, and 10 macros | sign-off `placement` |
 | Outline | about 1.1:1, fixed at RTL freeze | 212.112 x 194.400 um die (41,235 um2), 207.792 x 190.080 um core (1.093:1), as release 1.1 | sign-off `goals` |
 | Utilization at floorplan | 52% | 52.2% before the islands (`make check-floorplan`) | check |
-| SLVT share | at most 25% of cells | 7.0% of 53,564 cells with taps | `make vt-share` |
-| Setup, func | met at every corner; release: at least +45.5 ps at SS | +34.9 ps at SS (**missed**), +140.2 ps at TT, +192.5 ps at FF | sign-off `slack`, `goals` |
-| Hold, func and shift | met; release: at least +5 ps at every corner | +24.8 ps at SS, +15.0 ps at TT, +4.80 ps at FF (**missed** by 0.2 ps) | sign-off `slack`, `goals` |
-| Setup, shift | met | +590.9 ps at SS | sign-off `slack` |
-| Port-register skew | within 45.45 ps of the mean arrival at core_clk | 37.0 ps | sign-off `clocks` |
-| Clock-pin slew | at most 60 ps at TT; SRAM clock pins at most 60 ps | 48.3 ps at the register clock pins (TT); SRAM clock pins at most 53.9 / 36.5 / 27.5 ps at SS / TT / FF | sign-off `clocks`, `make clock-tree` |
-| core_clk insertion at SS | at most 380 ps | 244 to 287 ps | `make clock-tree` |
-| core_clk skew, balanced sinks | at most 80 ps | 43.3 ps at SS, 33 ps at TT, 29 ps at FF | `make clock-tree`, sign-off `goals` |
-| Clock power | at most 6.214 mW | 5.32 mW of 99.1 mW at the workload | sign-off `power`, `goals` |
-| Hold buffers | at most 1,600 | 1,026 (scan 333, functional 472, both 21, SRAM 200) | `make hold-buffers` |
-| Static IR drop | at most 3% | 2.29% (sign-off); 2.26% on VDD and 2.21% on VSS by `make ir-report` | sign-off `ir`, `make ir-report` |
+| SLVT share | at most 25% of cells | 6.8% of 53,776 cells with taps | `make vt-share` |
+| Setup, func | met at every corner; release: at least +45.5 ps at SS | +34.8 ps at SS (**missed**), +140.2 ps at TT, +195.2 ps at FF | sign-off `slack`, `goals` |
+| Hold, func and shift | met; release: at least +5 ps at every corner | +23.8 ps at SS, +13.5 ps at TT, +8.52 ps at FF | sign-off `slack`, `goals` |
+| Setup, shift | met | +604.8 ps at SS | sign-off `slack` |
+| Port-register skew | within 45.45 ps of the mean arrival at core_clk | 38.4 ps | sign-off `clocks` |
+| Clock-pin slew | at most 60 ps at TT; SRAM clock pins at most 60 ps | 48.9 ps at the register clock pins (TT); SRAM clock pins at most 53.6 / 36.2 / 27.1 ps at SS / TT / FF | sign-off `clocks`, `make clock-tree` |
+| core_clk insertion at SS | at most 380 ps | 259 to 304 ps | `make clock-tree` |
+| core_clk skew, balanced sinks | at most 80 ps | 45.3 ps at SS, 40 ps at TT, 38 ps at FF | `make clock-tree`, sign-off `goals` |
+| Clock power | at most 6.214 mW | 5.58 mW of 99.4 mW at the workload | sign-off `power`, `goals` |
+| Hold buffers | at most 1,600 | 1,241 (scan 336, functional 590, both 23, SRAM 292) | `make hold-buffers` |
+| Static IR drop | at most 3% | 2.36% (sign-off); 2.34% on VDD and 2.31% on VSS by `make ir-report` | sign-off `ir`, `make ir-report` |
 | Stack and layers | nothing on M8, M9, V7, V8; no GDS layer outside the kit's table | no shape above M7 and none off the layer table (R21's GDS fails on 26/0) | `make check-stack` |
 | Routing | clean | no violation, open or short | sign-off `routing`, `drc`, `lvs` |
 | Router markers, loaded afresh | none | none | `make router-markers` |
-| Spare cells | islands as planned, at most 2% of the cell area, every kind within 40 um of every logic cell, tied, fixed, outside the chains | 882 spares in 42 islands, 1.57% of the cell area, every kind within 34.91 um of every logic cell, ties, FIXED, don't-touch and scan clean | `make spare-cells` |
-| Nets the ECO stage changes | only those of its new or changed cells | 25 hold buffers added, 50 nets routed again; frozen check 6 of 6 | `make metal-eco metal-eco-frozen` | a metal-only change script (`METAL_ECO_CHANGE=`, default `eco/trial_spare_buffer.tcl`) on the finished database, routed on its changed nets, and sign-off's `frozen` check of it (`signoff/metal_eco.toml`) |
-| `make eco-frozen` |
+| Spare cells | islands as planned, at most 2% of the cell area, every kind within 40 um of every logic cell, tied, fixed, outside the chains | 882 spares in 42 islands, 1.56% of the cell area, every kind within 34.91 um of every logic cell, ties, FIXED, don't-touch and scan clean | `make spare-cells` |
+| Nets the ECO stage changes | only those of its new or changed cells | 19 hold buffers added, 38 nets routed again; frozen check 6 of 6 | `make eco-frozen` |
 | Metal-only change | no cell added, moved or resized | trial on R27 (R31): one spare buffer used, 3 nets rerouted, 0 cells added, removed, resized or moved | `make metal-eco metal-eco-frozen` |
-| Timing views | never optimistic | none optimistic (model less flat down to -16.2 ps) | `make views-check` |
-| Release build | `make signoff` in a clean clone from an empty build folder | R30 | run record |
+| Timing views | never optimistic | none optimistic | `make views-check` |
+| Release build | `make signoff` in a clean clone from an empty build folder | R32 | run record |
 | Release 1.1 rebuilt | SIGNOFF PASS, `record` 18 of 18 | R22: SIGNOFF PASS, 18 of 18 | run record |
-| Sign-off | SIGNOFF PASS | **SIGNOFF FAIL** on goals only: setup at SS and hold at FF (27 passed) | `signoff run` |
+| Sign-off | SIGNOFF PASS | **SIGNOFF FAIL** on goals only: setup at SS, and a stale pending row (27 passed) | `signoff run` |
 
 Sign-off figures are from `make signoff NUM_CORES=4 SIGNOFF_FLAGS=--record`
-in the clone of R30 (commit 457fa64; later commits change only documents,
-records, the pending list and `runs/signoff.csv`), the own checks from the
-same run. The integration notes (`doc/integration.rst`) still give R27's
-and R21's figures where they name them.
+in the clone of R32 (commit 4418399), the own checks from the same run.
+`runs/signoff.csv` still holds R30's rows. The integration notes
+(`doc/integration.rst`) still give R27's and R21's figures where they name
+them.
 
 ## Status
 
@@ -111,38 +123,44 @@ Closed for release 1.2:
   fails on release 1.1 and on a database whose spares lack their supplies,
   and which CI runs on the placed database.
 - The ECO stage routes only the nets of the cells that it adds or changes
-  (R24; R30: 25 buffers, 50 nets).
+  (R24; R32: 19 buffers, 38 nets).
 - The ECO stage's repair step runs in the global router's incremental
   session; the old RSZ-0074 stop and global-router crash came from
-  running without it (R28). The rounds stay off by default, since sizing
-  does not reach the worst paths.
+  running without it (R28). The rounds stay off by default: sizing does
+  not shorten the long wires that set the worst paths, and R33's round
+  on R32 left setup 6.9 ps worse.
 - A metal-only change flow (`make metal-eco`, `flow/metal_eco.tcl`) and
   its frozen check (`signoff/metal_eco.toml`); a trial with one spare
   buffer on R27 passed with no cell added, removed, resized or moved
   (R31).
-- core_clk skew at SS, 43.3 ps (R30), after delay buffers in front of the
+- core_clk skew at SS, 45.3 ps (R32), after delay buffers in front of the
   leaves that stay early (specification, section 9.4).
+- Hold at FF, +8.52 ps (R32). The hold step's threshold now lies 4.0 ps
+  above the target, after R30's gap of 3.8 ps.
+- No clock gate copy on a failing setup path (R32), after the gate copies
+  stop at `ICGx5`.
 - The GDS holds no layer outside the kit's layer table, and the stack check
   fails on any such layer (R21's GDS fails on 26/0).
 
 Open:
 
-- Setup at SS, +34.9 ps in R30 against +45.5 ps (pending, four attempts;
-  best R27 +36.3 ps). The worst paths are `scan_en` into the test enables
-  of clock gate copies at `ICGx8DC` (80 to 97 ps of library setup): in
-  R30 the engine gate copies at the branch level. A tree whose branch gate
-  copies also stop at `ICGx5` read +35.7 ps after the tree repair on R27's
-  placement (R30: +12.3 ps) and has not been routed.
-- Hold at FF, +4.80 ps in R30 against +5 ps (pending, one attempt), on the
-  input port path `scan_in[3]` into `u_engine.e1_tag[7]`: sign-off read
-  3.8 ps less than the ECO stage's own +8.6 ps, beyond the 3.5 ps spread
-  that the hold step allows.
-- `signoff run --release` has not been run on R30 (two goals open).
+- Setup at SS, +34.8 ps in R32 against +45.5 ps (pending, five builds;
+  best R27 +36.3 ps). The cause is the scan-enable tree: its paths count
+  from fabric_clk's mean arrival and have one core_clk period, and the
+  placement repair's tree takes 290 ps at SS, about 15 ps more than the
+  target leaves. The tree built by place (R35) is being built.
+- Release 1.2's rebuild from R32's routed database (R34), with the hold
+  step's 4.0 ps spread and the DRT-1231 retry, has not finished, and
+  `signoff run --release` has not been run.
 - The design review's cases S1 and S4 (a spare flip-flop on a gated leaf
   and its scan stitching) need a trial change with a spare flip-flop; the
   changed database of R31 had no whole sign-off run.
 - DRC ran on the windows that the kit's deck samples, not on the whole die,
   and LVS is by trace, with no device extraction. Four lanes are not built.
+- CI is over its 20-minute aim: 22 minutes on six cores at commit
+  8e04e68, and 31 minutes at commit d2e9ab5 on a machine that also ran two
+  builds; the scan-enable tree built by place adds about 4 minutes to the
+  placement stage.
 
 RTL freeze: declared at commit ec51a2f (the tile input's registered port
 stage), the last RTL change. From the freeze on, an RTL change needs a
