@@ -11,7 +11,9 @@ Montuno-GCE integration notes
 
 Montuno-GCE is one flat hard block for the chip's seven-metal ASAP7 stack. It
 uses M1 to M7 for signals and supplies and has no shape on M8, M9, V7 or V8.
-The delivered database is that of release 1.2, run R27 (built at commit 7a6f946, ECO stage and sign-off at commit 330ddde).
+The delivered database is that of release 1.2, run R32, built from an empty
+build folder at commit 4418399, every stage from synthesis to sign-off in
+one command.
 Release 1.2 keeps the RTL, outline, pins, keep-out, macro placement, supply
 pins and clock-tree plan of release 1.1 (run R21), which kept those of
 release 1.0.1 (run R16). It adds 42 islands of spare cells for metal-only
@@ -21,25 +23,23 @@ them. The clock trees were built again by the project's tree script as the
 Montuno-GCE design specification describes (section 9.4), now
 with the ``fabric_clk`` trunk as one node over all of its branches. The ten
 SRAM clock pins are leaves of the ``core_clk`` tree, and no clock ECO is
-made. The ECO stage's hold step buffers the hold endpoints under +8.5 ps at
-FF, 3.5 ps above the +5 ps target, and routes again only the nets that it
-changes.
+made. The ECO stage's hold step buffers the hold endpoints under +9.0 ps at
+FF, 4.0 ps above the +5 ps target, and routes again only the nets that it
+changes. R32 was built with the step's earlier threshold, +8.5 ps at FF,
+3.5 ps above the target.
 
-The ECO stage of R27 swapped the threshold voltage of 229 cells, added 44
-hold buffers and routed their 88 nets again, and sign-off's frozen check of
-its output against the routed database that it started from passed. Sign-off of R27 does not meet
-two release goals, setup at SS (+36.3 ps against +45.5 ps) and the
-balanced skew of ``core_clk`` (92.1 ps against 80 ps), and section 10 gives
-its figures. Each figure names the run that measured it. The block, IR,
-clock and sign-off figures are R27's. The port margins and the views' figures
-are those of release 1.1, run R21, measured on R21's
-database before its ECO hold step (sign-off of commit eee673e), because
-R27's views had not been read back when these notes were revised. The pin,
+The ECO stage of R32 applied 203 threshold-voltage swaps, added 19
+hold buffers and routed their 38 nets again, and sign-off's frozen check of
+its output against the routed database that it started from passed. Sign-off of R32 does not meet
+one release goal, setup at SS (+34.8 ps against +45.5 ps), which stands
+open in the pending list, and section 10 gives its figures. Each figure
+names the run that measured it. The block, IR, clock, sign-off, port-margin
+and view figures are R32's. The pin,
 keep-out and grid figures that were measured on run R11 still hold and are
 marked with that run. Figures that rest on the SRAM's typical-only model are
 estimates and are marked as such (section 10).
 
-The outline and contents of the block are listed below (R27).
+The outline and contents of the block are listed below (R32).
 
 ====================  ==================================================================
 Item                  Value
@@ -47,7 +47,7 @@ Item                  Value
 Die                   212.112 x 194.400 um (41,235 um2), origin at the southwest corner
 Core                  207.792 x 190.080 um, 2.16 um inside the die on every side
 Macros                ten ``fakeram_256x128`` of 16.720 x 84.000 um
-Standard cells        45,054 placed (6,954.8 um2), with 8,406 taps and 91,608 fill cells
+Standard cells        45,370 placed (6,962.1 um2), with 8,406 taps and 91,572 fill cells
 Utilization           53.8% of the core (cells, taps and macros)
 Spare cells           882 in 42 islands, 107.16 um2 (section 9)
 Metal stack           M1 to M7, no shape above M7 in the GDS
@@ -75,7 +75,7 @@ monitor in it. With no metal above M7 on the chip, the monitor's signals and
 supply must reach it across the north or east edge of the keep-out, from
 outside the block. The block's M7 straps below the keep-out end at y
 169.3 um (VSS) and 169.7 um (VDD) in R11, and the grid is unchanged in R21.
-The abstract of R21 has no obstruction in the keep-out on any of its
+The abstract of R32 has no obstruction in the keep-out on any of its
 layers, as its read-back found (section 7).
 
 In the GDS of R11 and R21 the keep-out held, besides the die boundary, one
@@ -85,7 +85,7 @@ placement blockage, which KLayout's DEF reader drew at stream-out on a layer
 that it numbered itself. Release 1.2 streams the GDS without placement
 blockages and regions, and the placement blockage stays in the database.
 The stack check of section 8, which fails on any layer outside the kit's
-table, passed on R27's finished GDS, which has no shape on layer 26/0.
+table, passed on R32's finished GDS, which has no shape on layer 26/0.
 
 2. Pins
 =======
@@ -96,9 +96,10 @@ the edge that the Montuno-GCE interface specification (section 2) assigns to
 it. The bits of a bus ascend along the edge, from south to north on the west
 and east edges and from west to east on the south edge. The north edge
 carries supply pins only (section 3). The pin figures of this section were
-measured on R11's database. Release 1.1 keeps the pins, and the read-back
-of R21's abstract finds 109 pins on the south edge on M3 and 83 on each of
-the east and west edges on M4.
+measured on R11's database. Releases 1.1 and 1.2 keep the pins. The
+read-back of R32's abstract finds 109 pins on the south edge on M3 and 83 on
+each of the east and west edges on M4, and the pins of R32's abstract have
+the layers, widths, pitches and centres of the tables below.
 
 The pin geometry of each edge is given below (R11).
 
@@ -170,7 +171,7 @@ Ports                Pins  Pin centres, x (um)
 ``ahb_hrdata``       32    117.801 to 140.121
 ===================  ====  ===========================
 
-Every port has a buffer inside the block in R21, ``scan_in[6]`` and
+Every port has a buffer inside the block in R32, ``scan_in[6]`` and
 ``scan_in[7]`` included, as sign-off's electrical check found. The budgets
 of section 5 assume a ``BUFx2_ASAP7_75t_L`` driving
 each input, the clocks included, and 4 fF on each output.
@@ -191,8 +192,9 @@ The six straps of each net under the keep-out reach the south edge only.
 
 The supply pins are listed below (R11). Each pin is an M7 rectangle of 0.544
 x 1.0 um at the end of its strap, and x gives the west edges of the first and
-last pins. R21 has the same pins, 66 of each net on the north edge and 72 on
-the south edge, in its abstract and in its IR check.
+last pins. R32 has the same pins, 66 of each net on the north edge and 72 on
+the south edge, in its abstract and in its IR check, and its abstract has
+them at the positions of the table.
 
 ====  =====  ========  =======  ====  =======================  =======================
 Net   Layer  Width     Pitch    Pins  South edge, x (um)       North edge, x (um)
@@ -209,7 +211,7 @@ um east of each VSS strap.
 
 The block's own static drop must be at most 3% of 0.7 V (21 mV) on each net,
 with ideal supplies at its 138 pin shapes of the net. The sign-off ``ir``
-check of R27 gave the figures below at the workload's 99.1 mW (142 mA),
+check of R32 gave the figures below at the workload's 99.4 mW (142 mA),
 typical corner, of which 75.8 mW is counted in the ten SRAMs. They are
 estimates, because the SRAM has a typical-only model and its power is
 assumed.
@@ -217,17 +219,17 @@ assumed.
 =====  ===============  =============================================  ===============
 Net    Drop             Worst point                                    Left to 3%
 =====  ===============  =============================================  ===============
-VDD    2.51% (17.5 mV)  a trunk clock buffer at (58.8, 119.6) um       0.49% (3.5 mV)
-VSS    2.50% (17.5 mV)  the same buffer at (58.8, 119.3) um            0.50% (3.5 mV)
+VDD    2.36% (16.5 mV)  a trunk clock buffer at (58.8, 65.6) um        0.64% (4.5 mV)
+VSS    2.34% (16.3 mV)  the same buffer at (58.8, 65.3) um             0.66% (4.7 mV)
 =====  ===============  =============================================  ===============
 
-The project's own IR check of R27 counts the standard cells at the
-workload's toggles and each SRAM at 5 mW, 72.6 mW in all. It finds its
-worst points at the same place, with 2.48% on VDD and 2.48% on VSS.
+The project's own IR check of R32 counts the standard cells at the
+workload's toggles and each SRAM at 5 mW, 72.9 mW in all. It finds its
+worst points at the same place, with 2.34% on VDD and 2.31% on VSS.
 
 A drop in the chip grid at the strap ends adds to the block's own drop. If
-the chip holds the block to the same 3% in all, its grid may drop at most 3.5
-mV on each net at the pins (R27). The average current is about 1.0 mA
+the chip holds the block to the same 3% in all, its grid may drop at most 4.5
+mV on each net at the pins (R32). The average current is about 1.0 mA
 per pin shape.
 
 4. Clocks, resets and modes
@@ -239,11 +241,13 @@ per pin shape.
 The two clocks are asynchronous and have no common period. Each has one tree
 from its pin on the south edge, built from buffers (``BUFx2`` to ``BUFx24``)
 and copies of the design's clock gates by the project's tree script
-(Montuno-GCE design specification, section 9.4). In R27 each ``core_clk``
-sink lies seven cells below the clock pin and each ``fabric_clk`` sink
-four. The ``core_clk`` tree has 453 leaves, 77 branches and 260 clock-gate
-copies, and the ``fabric_clk`` tree 18 leaves and 7 branches. The clock trees take 5.29 mW of the workload's 99.1 mW at
-TT (R27).
+(Montuno-GCE design specification, section 9.4). In R32 the ``core_clk``
+sinks lie seven to nine cells below the clock pin (the ten SRAM clock pins
+and 7,651 registers seven, 312 registers eight and one register nine, with
+22 delay buffers on 21 early leaves), and each ``fabric_clk`` sink lies
+four. The ``core_clk`` tree has 517 leaves, 120 branches and 367 clock-gate
+copies, and the ``fabric_clk`` tree 18 leaves and 7 branches. The clock trees take 5.58 mW of the workload's 99.4 mW at
+TT (R32).
 
 ==============  =========  ==========  ==============================================
 Clock           Period     Frequency   Sinks
@@ -254,35 +258,35 @@ Clock           Period     Frequency   Sinks
 
 The port budgets of section 5 count from each clock's mean arrival at the
 block's registers, with the SRAM clock pins left out. The table gives that
-mean for R27 at each corner from sign-off's clock figure, on its own
+mean for R32 at each corner from sign-off's clock figure, on its own
 extraction, and the port register farthest from it from sign-off's clock
 check. The project's clock-tree check on the finished database gives the
-same means at SS, 299.4 ps and 214.2 ps.
+same means at SS, 278.0 ps and 224.5 ps.
 
 ==============  ======  ==========  ==================
 Clock           Corner  Mean        Port register
                                     farthest from mean
 ==============  ======  ==========  ==================
-``core_clk``    SS      299.4 ps    26.8 ps
-``core_clk``    TT      232.5 ps    22.9 ps
-``core_clk``    FF      194.2 ps    21.1 ps
-``fabric_clk``  SS      214.2 ps    37.3 ps
-``fabric_clk``  TT      171.2 ps    30.4 ps
-``fabric_clk``  FF      145.9 ps    26.3 ps
+``core_clk``    SS      278.0 ps    18.8 ps
+``core_clk``    TT      212.9 ps    16.7 ps
+``core_clk``    FF      176.0 ps    15.9 ps
+``fabric_clk``  SS      224.5 ps    38.4 ps
+``fabric_clk``  TT      180.6 ps    30.5 ps
+``fabric_clk``  FF      154.6 ps    26.5 ps
 ==============  ======  ==========  ==================
 
 Each SRAM clock pin is a leaf of its own on a branch of its class, and no
 clock ECO is made in release 1.1 or 1.2. At SS the ten SRAM clock pins are
-clocked at 282.4 to 313.4 ps, inside the registers' range, and see at most
-40.1 ps of transition (R27, clock-tree check). The 7,974 ``core_clk`` clock
-pins are clocked at 239.2 to 331.3 ps at SS, and their balanced skew of
-92.1 ps exceeds the tree's goal of 80 ps. The latest is a transpose-buffer
-lane register (``u_xbuf.g_lane[0].word_q[104]``). The ``fabric_clk`` clock
-pins are clocked at 176.9 to 225.9 ps at SS. The register clock pins see at
-most 44.5 ps of transition at TT (sign-off) and 54.5 ps at SS (clock-tree
-check), within the limit of 60 ps. The port registers must lie within 5% of
+clocked at 280.3 to 303.4 ps, inside the registers' range, and see at most
+53.6 ps of transition (R32, clock-tree check). The 7,974 ``core_clk`` clock
+pins are clocked at 259.2 to 304.5 ps at SS, and their balanced skew of
+45.3 ps meets the tree's goal of 80 ps. The latest is a tile-input
+register (``u_tile_in.g_buffer[0].g_slot[0].g_head.first_q``). The ``fabric_clk`` clock
+pins are clocked at 186.1 to 227.8 ps at SS. The register clock pins see at
+most 48.9 ps of transition at TT (sign-off), within the limit of 60 ps,
+which applies at TT, and 64.5 ps at SS (clock-tree check). The port registers must lie within 5% of
 the period of the mean (45.45 ps at ``core_clk``, 100 ps at
-``fabric_clk``), and in R27 none is over at any corner.
+``fabric_clk``), and in R32 none is over at any corner.
 
 4.2 Resets
 ----------
@@ -310,8 +314,8 @@ Reset             Domain      Behaviour                                         
 ================  ==========  ===================================================  ================
 
 ``core_rst_n`` is bounded to one core period from its pin to the
-synchronizer's first stage and has no hold check (setup margin 862.3 ps at
-SS, R27). ``ahb_hresetn`` has the AHB budget of section 5.
+synchronizer's first stage and has no hold check (setup margin 861.9 ps at
+SS, R32). ``ahb_hresetn`` has the AHB budget of section 5.
 
 4.3 Power-up order
 ------------------
@@ -380,48 +384,50 @@ mode every data and scan port has a budget of 2.0 ns at the 10 ns clocks.
 5.2 Margins
 -----------
 
-All budgets are met in R21 and in R27's sign-off, where the worst setup
-path of the block runs from ``scan_en`` to a gate copy's test enable with
-+36.3 ps at SS. The worst slack of each port group in the functional mode
-is given below for R21, since R27's views had not been read back when these
-notes were revised. The figures are from the read-back's flat
-timing of R21 with ideal data inputs (section 7), under the sign-off
+All budgets are met in R32's sign-off and in its read-back, and the worst
+setup path of the block runs from ``scan_en`` to the scan enable of a
+tile-input flip-flop (``u_tile_in.g_buffer[1].g_slot[2].slot_q[42]``) with
++34.8 ps at SS. The worst slack of each port group in the functional mode
+is given below for R32. The figures are from the read-back's flat
+timing of R32 with ideal data inputs (section 7), under the sign-off
 derates, SPEF and functional constraints. The ``scan_en`` and
 ``core_rst_n`` rows are sign-off's, from each endpoint's worst path, since
 the flat timing gives one setup figure for ``scan_en`` over both clocks.
 The flat timing, with no driving cell on the clock pins, reads ``scan_en``
-into core_clk 25.2 ps better at SS than sign-off.
+into core_clk 25.1 ps better at SS than sign-off.
 
-=========================  =======  =======  =======  =======  =======  =======
-Ports                      Setup    Setup    Setup    Hold     Hold     Hold
-                           SS (ps)  TT (ps)  FF (ps)  SS (ps)  TT (ps)  FF (ps)
-=========================  =======  =======  =======  =======  =======  =======
-``tile_*`` inputs          153.0    231.8    275.2    36.3     17.6     10.3
-``tile_ready``             177.9    240.2    273.4    107.2    72.9     49.6
-``pot_*`` outputs          212.7    280.0    315.5    85.0     61.1     43.6
-``pot_ready``              78.6     191.6    253.9    62.7     37.0     25.0
-``ahb_*`` inputs           522.0    654.9    734.8    44.9     34.9     24.8
-``ahb_hresetn``            447.3    624.4    705.3    63.9     30.8     11.3
-``ahb_*`` outputs          357.7    559.5    673.2    131.2    98.9     79.5
-``scan_in[0:7]``           328.9    405.9    448.6    23.1     18.1     8.0
-``scan_out[0:7]``          322.2    389.9    426.7    156.2    110.0    79.8
-``scan_in[8]``             1,466.6  1,539.8  1,578.4  79.5     42.8     23.8
-``scan_out[8]``            1,413.2  1,476.0  1,513.1  213.9    157.1    124.8
-``scan_en``, fabric_clk    1,210.4  1,311.1  1,364.9  145.2    116.4    91.7
-``scan_en``, core_clk      47.3     148.6    192.6    .        .        .
-``core_rst_n``             862.4    876.0    883.3    .        .        .
-=========================  =======  =======  =======  =======  =======  =======
+=========================  ========  ========  ========  =======  =======  =======
+Ports                      Setup     Setup     Setup     Hold     Hold     Hold
+                           SS (ps)   TT (ps)   FF (ps)   SS (ps)  TT (ps)  FF (ps)
+=========================  ========  ========  ========  =======  =======  =======
+``tile_*`` inputs          93.57     202.51    256.77    68.31    37.65    16.23
+``tile_ready``             195.97    246.09    275.67    122.65   87.56    68.39
+``pot_*`` outputs          231.96    286.58    319.60    75.04    46.18    29.92
+``pot_ready``              74.16     188.98    248.11    60.66    40.32    28.32
+``ahb_*`` inputs           485.87    621.45    703.37    36.65    27.09    21.56
+``ahb_hresetn``            474.26    643.61    721.83    85.25    49.01    27.00
+``ahb_*`` outputs          358.78    567.28    677.75    102.12   75.10    58.85
+``scan_in[0:7]``           375.32    429.31    452.69    56.15    35.89    21.99
+``scan_out[0:7]``          331.05    394.55    433.69    115.92   75.44    53.66
+``scan_in[8]``             1,436.85  1,514.07  1,554.36  104.04   63.16    41.66
+``scan_out[8]``            1,444.07  1,502.97  1,537.90  185.13   135.00   105.17
+``scan_en``, fabric_clk    1,228.31  1,330.98  1,383.91  135.58   111.93   100.88
+``scan_en``, core_clk      34.83     140.22    195.17    .        .        .
+``core_rst_n``             861.87    875.60    883.09    .        .        .
+=========================  ========  ========  ========  =======  =======  =======
 
 Sign-off drives each input and clock pin through a ``BUFx2``, as section 2
 assumes. On the paths it records (each output and each endpoint's worst
 path), it gives the same output figures to 0.01 ps and input hold margins
-no smaller than those of the table. Its input setup margins are 4.0 to 52.7
-ps smaller, the most at SS, where the ``ahb_*`` inputs have 469.3 ps and
-``pot_ready`` 64.8 ps.
+no smaller than those of the table, but for ``scan_in[0:7]`` at TT, where
+it gives 35.86 ps. Its input setup margins are 4.0 to 52.2
+ps smaller, the most at SS, where the ``ahb_*`` inputs have 433.69 ps and
+``pot_ready`` 60.65 ps.
 
-The smallest hold margins at FF are those of ``scan_in[6]`` (8.0 ps),
-``tile_last`` (10.3 ps) and ``ahb_hresetn`` (11.3 ps), and the chip paths
-into these inputs must not be faster than the budget's minimum of 0. The
+The smallest hold margins at FF are those of the ``tile_*`` inputs, from
+16.23 ps (``tile_desc[30]``), then ``ahb_hwdata[2]`` (21.56 ps) and
+``scan_in[2]`` (21.99 ps), and the chip paths into these inputs must not be
+faster than the budget's minimum of 0. The
 ``scan_en`` paths into core_clk at TT and FF end at SRAM chip enables and
 are estimates (section 10). The worst output setup paths of ``tile_ready``
 and ``pot_valid`` start at the reset synchronizer's output register.
@@ -431,9 +437,9 @@ and ``pot_valid`` start at the reset synchronizer's output register.
 
 Full scan uses ASAP7 SDFH mux-D flip-flops, stitched by placement into nine
 chains, none crossing a clock domain. Every one of the 8,273 registers is on
-a chain. The chains below were traced on R27's finished database from each
+a chain. The chains below were traced on R32's finished database from each
 ``scan_in`` through the scan input and QN output of every flip-flop to its
-``scan_out``. The scan-shift check of R27 then shifted a pattern through
+``scan_out``. The scan-shift check of R32 then shifted a pattern through
 each chain of the routed netlist in simulation and passed on all nine.
 
 =======  ============  ===========  =====================
@@ -451,13 +457,13 @@ Chain    Clock         Flip-flops   ``scan_out`` polarity
 =======  ============  ===========  =====================
 
 Each SDFH flip-flop shifts out on QN and so inverts, and the polarity at
-``scan_out`` follows from the chain length. ``scan_en`` reaches 8,533 pins
-in R27, the scan enables of the 8,273 flip-flops and the test enables of the
-260 clock-gate copies. The flip-flops' scan enables are driven through a
+``scan_out`` follows from the chain length. ``scan_en`` reaches 8,640 pins
+in R32, the scan enables of the 8,273 flip-flops and the test enables of the
+367 clock-gate copies. The flip-flops' scan enables are driven through a
 buffer tree that is split by place, so that no net drives more than 20
-scan-enable pins (514 buffers in R27's placement stage). The gate copies'
+scan-enable pins (514 buffers in R32's placement stage). The gate copies'
 test enables have a tree of their own from the input buffer of ``scan_en``
-(56 leaves and 10 branches in R27). Capture cycles, with
+(63 leaves and 11 branches in R32). Capture cycles, with
 ``scan_en`` low, are timed by the functional constraints.
 
 The flip-flops within each chain are ordered by clock leaf once the tree is
@@ -465,8 +471,8 @@ built. Chain membership, ports, lengths and polarities are as listed, and
 only the order of the bits within a chain differs between releases, because
 the leaves are built again. Scan patterns are therefore generated from the
 netlist of the delivered database. The spare flip-flops of section 9 are on
-no chain. Scan hops between leaves are repaired for hold, and 308 of
-R27's 1,009 hold buffers serve scan inputs alone (hold-buffer check).
+no chain. Scan hops between leaves are repaired for hold, and 336 of
+R32's 1,241 hold buffers serve scan inputs alone (hold-buffer check).
 
 7. Hand-off views
 =================
@@ -501,9 +507,9 @@ ASAP7 has one set of extraction rules, so the three SPEF files carry the
 same wires. Both SDC files source the sign-off installation's clock-arrival
 helper to place the budgets at the mean arrival, and they can be read only
 where that helper is installed. The clock files give the same arrivals as
-numbers, for a chip flow without it. R21's clock files give a mean
-``core_clk`` arrival of 278.6 ps at SS, 215.2 ps at TT and 179.4 ps at FF,
-and 172.5, 133.0 and 110.4 ps for ``fabric_clk``. These are smaller than
+numbers, for a chip flow without it. R32's clock files give a mean
+``core_clk`` arrival of 265.7 ps at SS, 204.3 ps at TT and 169.8 ps at FF,
+and 212.4, 172.2 and 148.5 ps for ``fabric_clk``. These are smaller than
 the sign-off figures of section 4.1, since the views have no driving cell
 on the clock pins.
 
@@ -519,15 +525,15 @@ The read-back (``make views-check``) times the block in a wrapper with each
 model under the port budgets of the functional constraints and compares it
 port by port with the block timed flat at SS, TT and FF. It fails where a
 model is more than 2 ps optimistic at any port. The table gives the worst
-pessimism of R21's views (model slack less flat slack, in ps), the worse of
+pessimism of R32's views (model slack less flat slack, in ps), the worse of
 ideal and driven inputs. No port of any model is optimistic.
 
 ======  ===========  ==========  ============  ===========
 Corner  Input setup  Input hold  Output setup  Output hold
 ======  ===========  ==========  ============  ===========
-SS      15.2         16.9        1.0           1.0
-TT      13.3         15.6        1.0           1.0
-FF      10.2         16.6        1.0           1.0
+SS      17.93        17.59       1.00          1.00
+TT      12.45        15.57       1.00          1.00
+FF      10.07        16.38       1.00          1.00
 ======  ===========  ==========  ============  ===========
 
 Each input figure of the table is that of ``ahb_hwdata[3]``.
@@ -538,7 +544,7 @@ by a ``BUFx2`` or ideal. Each port is compared by its worst path only. The
 against ``core_clk``, whereas the block's constraints bound them by a
 maximum delay with no hold check. In R16's views the ``core_rst_n`` setup
 arc was about 420 ps pessimistic under a plain input delay, and that figure
-was not measured again for R21 or R27.
+was not measured again for R21, R27 or R32.
 
 8. Metal stack
 ==============
@@ -591,10 +597,10 @@ They are described in the Montuno-GCE design specification, section 12
 The core is divided into 7 columns and 6 rows of equal cells, 29.7 x 31.7 um
 each, and an island stands on the free rows nearest the centre of each
 cell. An island whose target falls on an SRAM moves into the channel beside
-it. In R27 every island lies within 12.0 um of its target, and on the placed
+it. In R32 every island lies within 12.0 um of its target, and on the finished
 database every logic cell has each kind within 34.91 um. Each island is 21
 LVT cells in two stacked rows of 4.644 and 4.806 um, and the 42 islands
-cover 107.16 um2, 1.65% of the standard-cell area of R27's placed database.
+cover 107.16 um2, 1.56% of the standard-cell area of R32's finished database.
 
 Each island holds the cells below. The multiplexer is an ``AO22x1`` with one
 of the island's inverters on its select, and the clock gate gives a spare
@@ -676,32 +682,35 @@ The ``fakeram_256x128`` macro has one Liberty view, at the typical corner
 delay. The following figures therefore rest on that model and are estimates:
 
 * the timing of every path that meets an SRAM, at every corner, and the
-  SRAM arcs of the timing models, among them R27's worst setup paths at TT
+  SRAM arcs of the timing models, among them R32's worst setup paths at TT
   and FF (``scan_en`` into SRAM chip enables)
-* the power of 99.1 mW (R27), of which 75.8 mW is counted in the ten
+* the power of 99.4 mW (R32), of which 75.8 mW is counted in the ten
   SRAMs, and the IR drop of section 3.2
 
 The SRAM has no layout in the block's GDS, and the sign-off's DRC and LVS
 take it as its LEF pins.
 
-Sign-off of R27 does not cover the following:
+Sign-off of R32 does not cover the following:
 
 * DRC. The kit's deck ran 258 rules on 88 of the die's 440 windows and found
-  no marker in the rules it judges. The 50,529 markers in 16 rules that
+  no marker in the rules it judges. The 50,767 markers in 16 rules that
   stock blocks break too are not judged. The other windows were not run.
 * LVS. ASAP7 has no LVS deck. The GDS's metal and vias were traced to the
   cells' pins, and no device was extracted.
 
-Sign-off of the delivered database, R27, ran in its clean clone on the
+Sign-off of the delivered database, R32, ran in its clean clone on the
 finished database and gave SIGNOFF FAIL, so release 1.2 is not signed off.
-Two release goals are missed. Functional setup at SS is +36.3 ps against
-the target of +45.5 ps, on the path from ``scan_en`` to the test enable of
-a transpose-buffer gate copy (``u_xbuf.u_lane_gate.u_icg_385``), and the
-balanced skew of ``core_clk`` at SS is 92.1 ps against 80 ps. Every other
-check and goal passed. Functional setup is +36.3 ps at SS, +138.2 ps at TT
-and +186.0 ps at FF, shift setup +591.8 ps at SS, and hold +17.7, +12.5 and
-+8.6 ps at SS, TT and FF in both modes. The clock network draws 5.29 mW of
-99.1 mW at the workload. Routing has no open, short or violation on 45,685
+One release goal is missed. Functional setup at SS is +34.8 ps against
+the target of +45.5 ps, on the path from ``scan_en`` to the scan enable of
+a tile-input flip-flop (``u_tile_in.g_buffer[1].g_slot[2].slot_q[42]``),
+and stands open in the pending list. Every other goal is met, among them
+the balanced skew of ``core_clk`` at SS, 45.3 ps against 80 ps. The goals
+check also failed its item for the pending list's skew row, which the list
+of R32's commit still held although the skew is met. Every other check
+passed. Functional setup is +34.8 ps at SS, +140.2 ps at TT
+and +195.2 ps at FF, shift setup +604.8 ps at SS, and hold +23.8, +13.5 and
++8.5 ps at SS, TT and FF in both modes. The clock network draws 5.58 mW of
+99.4 mW at the workload. Routing has no open, short or violation on 46,001
 signal nets. Release 1.1 (R21, commit fa6787d) passed sign-off with setup
 +49.7 ps at SS, hold +5.0 ps at FF and a skew of 76.1 ps. What the
 sign-off does not cover is listed above.
