@@ -108,8 +108,8 @@ against R32, with the check that measures it.
 Sign-off figures are from `make signoff NUM_CORES=4 SIGNOFF_FLAGS=--record`
 in the clone of R32 (commit 4418399), the own checks from the same run.
 `runs/signoff.csv` still holds R30's rows. The integration notes
-(`doc/integration.rst`) still give R27's and R21's figures where they name
-them.
+(`doc/integration.rst`) give R32's figures, and R11's for the pins, which
+R32's abstract keeps.
 
 ## Status
 
