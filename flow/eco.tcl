@@ -302,7 +302,8 @@ proc route_detailed {} {
         set names [lsort -unique [lmap {line name} [regexp -all -inline {Pin (\S+) does not have access point} $output] { set name }]]
         if {![llength $names]} { utl::error FLW 971 "DRT-1231 named no pin" }
         foreach name $names {
-            set name [string map [list "\\" ""] $name]
+            # The message gives the pin as the database names it, with
+            # the brackets of a bus bit escaped.
             set slash [string last / $name]
             set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
             set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $name [expr {$slash + 1}] end]]}]
