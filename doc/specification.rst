@@ -688,10 +688,22 @@ floorplan and stitched by placement after global placement: eight chains on
 ending on a synchronizer's first stage. Every clock gate is a
 ``gce_clock_gate`` whose test enable is ``scan_en``. The SRAM chip enables
 are held low while ``scan_en`` is high. ``scan_en`` reaches about 8,300
-pins. After the placement repair, each net of its buffer tree that drives
-more than 20 scan-enable pins has them split by place, one BUFx6f for each
-part, so that the last stage's slew and the flip-flops' scan-enable setup
-stay low. A scan input or output that the flow's port buffering left
+pins from one port on the south edge, and its paths have one core_clk
+period from fabric_clk's mean arrival (section 9), which leaves the tree
+about 275 ps at SS for the +45.5 ps setup target. After the placement
+repair, the repair's buffers below the port's input buffer give way to a
+tree built by place (``flow/scan_enable_tree.tcl``): the pins are split,
+halving the longer side of their bounding box, into leaves of at most 20
+pins on a BUFx6f at their centroid, so that the last stage's slew and the
+flip-flops' scan-enable setup stay low; each node above drives four parts
+of its region and stands at the point of the region nearest to its own
+driver, so that every path runs close to its Manhattan distance from the
+port; and repeaters (BUFx12f) stand at most 50 um apart on any longer
+load. The repair's tree, built by slew alone, took 290 ps at SS in R32,
+with stages of up to 90 ps over long wires, and 889 scan-enable pins
+missed the target; a tree with its nodes at their pins' centroids and its
+root at the die's centre lost 115 ps over the one wire from the port to the
+centre (R19). A scan input or output that the flow's port buffering left
 without a buffer, because synthesis found it unread or tied, gets one at
 the stitching. Once the clock tree is built, each chain keeps its
 flip-flops, ports and length and is reordered by clock leaf: the flip-flops
