@@ -15,7 +15,7 @@ clocks before the clock tree; hold is at the fast corner. Overflow is from
 the global-route estimate. R08's, R11's, R13's, R14's, R15's, R16's, R18's, R19's, R21's, R22's, R27's, R30's and R32's figures are sign-off's, on the extracted
 layout; R12's are the ECO stage's first extraction; R28's, R31's and R33's are the ECO step's own extraction; R09's are the ECO stage's own extraction, read back for each
 corner, and R10's are from before the tree step's repair, where it was
-stopped; R17's and R20's are the tree or global-route stage's own, on estimated wires. DRC counts the errors that sign-off judges. Cells count standard cells without
+stopped; R17's, R20's and R35's are the tree or global-route stage's own, on estimated wires. DRC counts the errors that sign-off judges. Cells count standard cells without
 taps or fill.
 
 =====  ===========  ===============  ===========  ==========  ==========  ========  =====  =================
@@ -54,6 +54,8 @@ R30    457fa64      sign-off (open)  +34.9 ps     0 ps        +4.8 ps     0     
 R31    see record   metal-only ECO   +35.9 ps     n/a         +8.6 ps     n/a       n/a    one spare used, 3 nets rerouted
 R32    4418399      sign-off (open)  +34.8 ps     0 ps        +8.5 ps     0         0      45,370 cells placed
 R33    see record   ECO trial        +28.6 ps     n/a         +8.6 ps     n/a       n/a    109 resized, 134 nets rerouted
+R34    ff49c6e      running          n/a          n/a         n/a         n/a       n/a    on R32's routed database
+R35    d805f27      global route     +40.0 ps     n/a         +10.0 ps    0         n/a    45,194 cells at CTS
 =====  ===========  ===============  ===========  ==========  ==========  ========  =====  =================
 
 2. Records
@@ -89,6 +91,8 @@ R33    see record   ECO trial        +28.6 ps     n/a         +8.6 ps     n/a   
 * ``R31.rst`` : trial metal-only change on R27's finished block
 * ``R32.rst`` : release 1.2 build, branch gate copies stopped at ICGx5
 * ``R33.rst`` : one ECO repair round on R32's databases
+* ``R34.rst`` : release 1.2 rebuilt from R32's routed database
+* ``R35.rst`` : release 1.2 build with the scan-enable tree built by place
 * ``VIEWS.rst`` : hand-off views of R11 and their read-back
 
 3. Recorded figures

@@ -1,0 +1,71 @@
+.. ============================================================================
+.. R35.rst : release 1.2 build with the scan-enable tree built by place
+.. ============================================================================
+
+==========================================================================
+R35 : release 1.2 build with the scan-enable tree built by place
+==========================================================================
+
+R35 is a build in a clean clone beside the lock, with its build folder
+linked to an empty cache folder, at ``NUM_CORES=4``: ``make signoff
+NUM_CORES=4 SIGNOFF_FLAGS=--record SIGNOFF_JOBS=10`` started at commit
+d805f27. Before its ECO stage began, the clone was brought to commit
+cfcf1f8, whose stage inputs up to the route are those of d805f27 (later
+commits change ``flow/eco.tcl``, documents and records).
+
+1. Change against R32
+=====================
+
+* The placement repair's scan-enable tree (261 buffers below the port's
+  input buffer) gives way to a tree built by place
+  (``flow/scan_enable_tree.tcl``; specification, section 10): leaves of at
+  most 20 pins on a ``BUFx6f`` at their centroid, nodes of four parts at
+  the point of their region nearest to their driver, and ``BUFx12f``
+  repeaters at most 50 um apart. The stage length was chosen on R32's
+  global placement, with ideal clocks and estimated wires:
+
+  ================  ===================  ======================
+  Tree              Worst scan_en path   100th worst endpoint
+  ================  ===================  ======================
+  repair's (R32)    +100.2 ps            +120.8 ps
+  25 um stages      +124.7 ps            +172.2 ps
+  35 um stages      +139.6 ps            +202.5 ps
+  50 um stages      +186.3 ps            +229.2 ps
+  70 um stages      +184.9 ps            +242.4 ps
+  ================  ===================  ======================
+
+  With the tree, the worst path from ``scan_en`` is no longer a scan
+  enable but the SRAM chip-enable gating (``scan_en`` through logic into
+  ``u_xbuf.u_bank_b3.u_ram/ce_in``). The script's two reports reuse the
+  message numbers FLW-0943 and FLW-0944 of the scan swap and the balance
+  scripts.
+
+2. Placement, tree and global route
+===================================
+
+::
+
+    [INFO FLW-0942] scan_en: 8346 scan-enable pins on a tree of 868 buffers, 261 buffers of the repair removed
+    [INFO FLW-0943] scan_en tree: setup slack 186.3 ps, 100th 229.2 ps
+    [INFO FLW-1205] core_clk: 7974 sinks, 519 leaves, 119 branches, 63 gates replaced by copies
+    [INFO FLW-1216] core_clk: 17 delay buffers on 15 early leaves
+    [INFO FLW-0990] CTS before repair slow: setup WNS -52.9 ps TNS -1788.1 ps, hold WNS -26.9 ps
+    [INFO FLW-0990] CTS after repair slow: setup WNS 31.7 ps TNS 0.0 ps, hold WNS 20.2 ps
+    [INFO FLW-0990] CTS after repair fast: setup WNS 208.6 ps TNS 0.0 ps, hold WNS 10.0 ps
+
+Before the tree stage's repair, setup at SS read -52.9 ps with a total of
+-1.8 ns, against -88.0 ps and -87.0 ns in R32. The placement step that
+builds the tree took 5 minutes at 4 threads (R32: about 1.5).
+
+The global route ended with no overflow. Its repair stopped with the
+worst endpoint at +40.0 ps and 446 endpoints under the 50 ps margin, the
+worst the SRAM chip-enable path above; in R32 it stopped at +21.9 ps with
+3,906 endpoints under the margin, on the same kind of path::
+
+    R32   final | ... |   21.942 | ... |   3906 | u_xbuf.u_bank_b2.u_ram/ce_in
+    R35   final | ... |   39.998 | ... |    446 | u_xbuf.u_bank_b3.u_ram/ce_in
+
+3. Route, ECO stage and sign-off
+================================
+
+Running at the commit of this record; its results are not yet reported.
