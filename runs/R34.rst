@@ -49,4 +49,36 @@ net on R32's finished database (commit 45c81a9).
 3. Third attempt (commit ff49c6e)
 =================================
 
-Running at the commit of this record; its results are not yet reported.
+The retry found the pin and routed its net again::
+
+    [ERROR DRT-1231] Pin u_engine.u_twiddle1.e5_im\[38\]$_DFF_P_/D does not have access point
+    [INFO FLW-0970] DRT-1231 on u_engine.u_twiddle1.e5_im\[38\]$_DFF_P_/D: net _00076_ routed again (attempt 1)
+
+The second route ran to its end, but after its optimization iterations
+(150, then 25 violations) sixty stubborn-tile iterations left 25
+violations, which the stage does not check::
+
+    [INFO DRT-0195] Start 60th stubborn tiles iteration.
+    [INFO DRT-0199]   Number of violations = 25.
+    [INFO FLW-0990] ECO hold_pad slow: setup WNS 35.5 ps TNS 0.0 ps, hold WNS 25.0 ps
+    [INFO FLW-0990] ECO hold_pad fast: setup WNS 195.8 ps TNS 0.0 ps, hold WNS 9.0 ps
+
+``5_eco_drc.rpt`` lists 16 cut-spacing, 3 end-of-line keep-out, 4 short,
+1 corner-spacing and 1 metal-spacing violations; the shorts lie between
+the new buffers' nets and nets that the step did not change (for example
+``hold_eco_net89851`` against ``_02335_`` and ``_01741_`` on M2 at
+(96.9, 65.1) um). The router keeps an unchanged net's wires, so the nets of
+28 new buffers found no clean way past them; R32's 19 buffers did. The run
+was stopped before the finishing stages, since sign-off's routing and DRC
+checks would fail on these violations.
+
+4. Result and cause
+===================
+
+R34 gives no database. Two causes are open in the ECO stage's route of
+the changed nets: a pin of an unchanged net without an access point next
+to a new cell (handled by the retry), and violations left against
+unchanged nets' wires, which no step checks or routes again. The stage
+should read the router's violation report after the route and route the
+nets that it names again, as it does for DRT-1231, and fail if any
+violation is left. Neither was done at the commit of this record.

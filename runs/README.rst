@@ -54,7 +54,7 @@ R30    457fa64      sign-off (open)  +34.9 ps     0 ps        +4.8 ps     0     
 R31    see record   metal-only ECO   +35.9 ps     n/a         +8.6 ps     n/a       n/a    one spare used, 3 nets rerouted
 R32    4418399      sign-off (open)  +34.8 ps     0 ps        +8.5 ps     0         0      45,370 cells placed
 R33    see record   ECO trial        +28.6 ps     n/a         +8.6 ps     n/a       n/a    109 resized, 134 nets rerouted
-R34    ff49c6e      running          n/a          n/a         n/a         n/a       n/a    on R32's routed database
+R34    ff49c6e      ECO (failed)     +35.5 ps     n/a         +9.0 ps     n/a       25     on R32's routed database
 R35    d805f27      global route     +40.0 ps     n/a         +10.0 ps    0         n/a    45,194 cells at CTS
 =====  ===========  ===============  ===========  ==========  ==========  ========  =====  =================
 
