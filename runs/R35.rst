@@ -65,7 +65,31 @@ worst the SRAM chip-enable path above; in R32 it stopped at +21.9 ps with
     R32   final | ... |   21.942 | ... |   3906 | u_xbuf.u_bank_b2.u_ram/ce_in
     R35   final | ... |   39.998 | ... |    446 | u_xbuf.u_bank_b3.u_ram/ce_in
 
-3. Route, ECO stage and sign-off
-================================
+3. Route and ECO stage
+======================
+
+The detailed route ended with no violation. The ECO stage read, on its own
+extraction::
+
+    [INFO FLW-0990] ECO extract start slow: setup WNS 58.0 ps TNS 0.0 ps, hold WNS 1.6 ps
+    [INFO FLW-0990] ECO extract start fast: setup WNS 216.7 ps TNS 0.0 ps, hold WNS 2.2 ps
+    [INFO FLW-0977] core_clk mean arrival 293.1 ps over 7964 registers, bound 45.4 ps
+    [INFO FLW-0977] fabric_clk mean arrival 208.1 ps over 309 registers, bound 100.0 ps
+    [INFO FLW-0993] 0 threshold-voltage swaps applied
+    [INFO FLW-0977] 15 hold buffers added on the routed block
+    [INFO FLW-0982] ECO hold_pad: 30 signal nets routed again
+    [INFO FLW-0990] ECO hold_pad slow: setup WNS 58.0 ps TNS 0.0 ps, hold WNS 15.8 ps
+    [INFO FLW-0990] ECO hold_pad fast: setup WNS 216.7 ps TNS 0.0 ps, hold WNS 9.0 ps
+
+The hold step's route of the 30 nets ended with no violation (41, 4, 2
+and 0 by iteration). The top-level ``make`` of the run was stopped by
+mistake as the finishing stage began (its finishing step was killed with
+it); ``make signoff`` was started again in the same clone at commit
+7e0b14d, found every stage up to the ECO stage current, and ran the
+finishing stages, sign-off and the own checks. Commit 7e0b14d removes the
+setup row from the pending list; its stage inputs are those of cfcf1f8.
+
+4. Sign-off
+===========
 
 Running at the commit of this record; its results are not yet reported.

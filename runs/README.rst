@@ -55,7 +55,7 @@ R31    see record   metal-only ECO   +35.9 ps     n/a         +8.6 ps     n/a   
 R32    4418399      sign-off (open)  +34.8 ps     0 ps        +8.5 ps     0         0      45,370 cells placed
 R33    see record   ECO trial        +28.6 ps     n/a         +8.6 ps     n/a       n/a    109 resized, 134 nets rerouted
 R34    ff49c6e      ECO (failed)     +35.5 ps     n/a         +9.0 ps     n/a       25     on R32's routed database
-R35    d805f27      global route     +40.0 ps     n/a         +10.0 ps    0         n/a    45,194 cells at CTS
+R35    7e0b14d      ECO stage        +58.0 ps     0 ps        +9.0 ps     0         n/a    ECO stage's extraction
 =====  ===========  ===============  ===========  ==========  ==========  ========  =====  =================
 
 2. Records
