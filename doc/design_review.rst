@@ -495,7 +495,7 @@ column.
 =========================================
 
 The release 1.2 builds R27, R30 and R32 and the ECO trial R33 showed four
-more causes. Each is listed with its fix and what judges it.
+more causes; R35 is the build with the fixes. Each is listed with its fix and what judges it.
 
 .. list-table::
    :header-rows: 1
@@ -526,8 +526,8 @@ more causes. Each is listed with its fix and what judges it.
        their region nearest to their driver and repeaters at most 50 um
        apart (specification, section 10).
      - On R32's global placement with estimated wires: worst scan-enable
-       path +100.2 ps before, +186.3 ps after. Sign-off of a build with
-       it: open
+       path +100.2 ps before, +186.3 ps after. R35's sign-off: setup at
+       SS +57.3 ps against the +45.5 ps target
    * - B3
      - Sizing on the routed block does not shorten a long wire, and the
        rerouted nets of the resized drivers lost more than sizing gained
@@ -542,4 +542,16 @@ more causes. Each is listed with its fix and what judges it.
      - Moderate
      - The threshold lies 4.0 ps above the target (specification,
        section 9).
-     - Sign-off ``goals`` (``hold_slack_ns``) of a build with it: open
+     - Sign-off ``goals`` (``hold_slack_ns``); R35: +9.04 ps at FF, where
+       the step's own extraction read +9.0 ps
+   * - B5
+     - The ECO stage's route of the changed nets can stop on a pin of an
+       unchanged net without an access point (DRT-1231), and can end with
+       violations against unchanged nets' wires, which no step checks: R34's
+       hold step with 28 buffers left 25 (4 shorts).
+     - Serious
+     - On DRT-1231 the named pins' nets lose their wires and the route runs
+       again (``flow/eco.tcl``). Open: reading the router's violation
+       report after the route, routing the named nets again and failing on
+       any violation left.
+     - R34 (retry seen working); the rest open

@@ -11,7 +11,8 @@ linked to an empty cache folder, at ``NUM_CORES=4``: ``make signoff
 NUM_CORES=4 SIGNOFF_FLAGS=--record SIGNOFF_JOBS=10`` started at commit
 d805f27. Before its ECO stage began, the clone was brought to commit
 cfcf1f8, whose stage inputs up to the route are those of d805f27 (later
-commits change ``flow/eco.tcl``, documents and records).
+commits change ``flow/eco.tcl``, documents and records), and the finishing
+stages and sign-off ran at commit 7e0b14d (section 3).
 
 1. Change against R32
 =====================
@@ -92,4 +93,50 @@ setup row from the pending list; its stage inputs are those of cfcf1f8.
 4. Sign-off
 ===========
 
-Running at the commit of this record; its results are not yet reported.
+::
+
+    PASS  slack        36 of 36 items passed, 218 s
+    PASS  clocks       16 of 16 items passed, 538 s
+    PASS  routing      6 of 6 items passed, 652 s
+    PASS  drc          3 of 3 items passed, 1443 s
+    PASS  ir           2 of 2 items passed, 1481 s
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS montuno_gce: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The ECO stage's frozen check (``signoff/eco_frozen.toml``) passed 6 of 6.
+``runs/signoff.csv`` holds the figures that this run wrote.
+
+================================  ============================  ============================
+Figure                            R32                           R35
+================================  ============================  ============================
+Setup, func, SS / TT / FF         +34.8 / +140.2 / +195.2 ps    +57.3 / +163.7 / +216.6 ps
+Hold, SS / TT / FF, both modes    +23.8 / +13.5 / +8.52 ps      +15.8 / +12.6 / +9.04 ps
+Setup, shift, SS                  +604.8 ps                     +582.6 ps
+Skew (sign-off clock figure)      45.3 ps                       58.0 ps
+Port-register skew                38.4 ps                       42.5 ps
+Register clock slew (TT)          48.9 ps                       54.4 ps
+Clock power / power               5.58 / 99.4 mW                5.36 / 99.2 mW
+IR drop                           2.36%                         2.40%
+Cells placed                      45,370 (882 spares)           45,329 (882 spares)
+Cell area                         6,962.1 um2                   7,000.0 um2
+================================  ============================  ============================
+
+5. Own checks
+=============
+
+From the same ``make signoff``, as far as they had run at the commit of
+this record::
+
+    check_stack: PASS  no shape above M7 and none off the layer table in 6_final.gds, ...
+    scan_shift: PASS  8273 flops and 380 buffers and inverters in 9 chains of 6_final.odb
+    clock_tree: PASS  core_clk insertion 273/293/315 ps, skew 42 ps, 276 port-path registers within 17.0 ps of the mean (limit 45.4), register clock slew 70 ps, 10 SRAM clock pins at most 53.6 ps of slew (limit 60), clock pins at most 319.4 ps (limit 380), balanced skew 46.5 ps (limit 80)
+    clock_tree: PASS  (TT) core_clk insertion 210/225/246 ps, skew 36 ps, register clock slew 54 ps, 10 SRAM clock pins at most 36.3 ps
+    clock_tree: PASS  (FF) core_clk insertion 174/187/206 ps, skew 32 ps, register clock slew 47 ps, 10 SRAM clock pins at most 27.3 ps
+    hold_buffers: PASS  1080 hold buffers in 6_final.odb (limit 1600): scan 324, functional 520, functional+scan 24, sram 212
+    ir_report: PASS  VDD 2.38% ...; VSS 2.37% ...
+    vt_share: 53735 cells, LVT 50544, SLVT 3191 (5.9 %), RVT 0, other 0, limit 25 %
+
+The register clock slew at SS reads 70 ps (the specification bounds it at
+TT, 54.4 ps there by sign-off). The router-marker, spare-cell and view
+checks were still running.

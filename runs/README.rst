@@ -12,10 +12,10 @@ Montuno-GCE runs
 Each run is listed with the furthest stage it reached. Timing is at the slow
 corner (SS, 0.63 V, 100 C) with 5% OCV and 27 ps of setup uncertainty, ideal
 clocks before the clock tree; hold is at the fast corner. Overflow is from
-the global-route estimate. R08's, R11's, R13's, R14's, R15's, R16's, R18's, R19's, R21's, R22's, R27's, R30's and R32's figures are sign-off's, on the extracted
+the global-route estimate. R08's, R11's, R13's, R14's, R15's, R16's, R18's, R19's, R21's, R22's, R27's, R30's, R32's and R35's figures are sign-off's, on the extracted
 layout; R12's are the ECO stage's first extraction; R28's, R31's and R33's are the ECO step's own extraction; R09's are the ECO stage's own extraction, read back for each
 corner, and R10's are from before the tree step's repair, where it was
-stopped; R17's, R20's and R35's are the tree or global-route stage's own, on estimated wires. DRC counts the errors that sign-off judges. Cells count standard cells without
+stopped; R17's and R20's are the tree or global-route stage's own, on estimated wires. DRC counts the errors that sign-off judges. Cells count standard cells without
 taps or fill.
 
 =====  ===========  ===============  ===========  ==========  ==========  ========  =====  =================
@@ -55,7 +55,7 @@ R31    see record   metal-only ECO   +35.9 ps     n/a         +8.6 ps     n/a   
 R32    4418399      sign-off (open)  +34.8 ps     0 ps        +8.5 ps     0         0      45,370 cells placed
 R33    see record   ECO trial        +28.6 ps     n/a         +8.6 ps     n/a       n/a    109 resized, 134 nets rerouted
 R34    ff49c6e      ECO (failed)     +35.5 ps     n/a         +9.0 ps     n/a       25     on R32's routed database
-R35    7e0b14d      ECO stage        +58.0 ps     0 ps        +9.0 ps     0         n/a    ECO stage's extraction
+R35    7e0b14d      sign-off (PASS)  +57.3 ps     0 ps        +9.0 ps     0         0      45,329 cells placed
 =====  ===========  ===============  ===========  ==========  ==========  ========  =====  =================
 
 2. Records
@@ -101,7 +101,7 @@ R35    7e0b14d      ECO stage        +58.0 ps     0 ps        +9.0 ps     0     
 ``signoff.csv`` holds the main figures of the last whole sign-off run of
 each configuration. It is written by ``signoff run --record`` and not
 edited. The rows of ``montuno_gce`` were written by the whole sign-off run
-of R30 at commit 457fa64 (``make signoff SIGNOFF_FLAGS=--record`` in a clean
+of R35 at commit 7e0b14d (``make signoff SIGNOFF_FLAGS=--record`` in a clean
 clone), and the sign-off check ``record`` compares later runs with them.
 R22 was compared with the rows that R21 had written.
 The rows of ``montuno_gce-eco`` are from the clock ECO's first whole run in
