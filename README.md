@@ -23,41 +23,32 @@ and clock gate copies stop at `ICGx5`:
   changes, instead of the whole block;
 - a hold step whose threshold lies 4.0 ps above the hold target, the
   largest gap seen between the step's own extraction and sign-off;
+- a scan-enable tree built by place from the port, with repeaters, in
+  place of the placement repair's tree;
 - a GDS with no layer outside the kit's layer table, and a stack check
   that fails on any such layer;
 - a release built end to end by its own recipe, from an empty build
   folder in a clean clone.
 
-The last finished release 1.2 build is run R32, built by `make signoff
-NUM_CORES=4` in a clean clone from an empty build folder at commit 4418399,
-whose stage inputs are those of commit ae0a598 up to the route. It is **not
-signed off**: setup at SS is +34.8 ps against the release target of
-+45.5 ps. Five release 1.2 builds missed that target (the best was R27's
-+36.3 ps), and it stands in `signoff/pending` with its cause: in R32 all
-889 scan-enable pins under the target lie on the placement repair's
-scan-enable tree, which takes 290 ps at SS. Every other target, hold at FF
-included (+8.52 ps), is met in R32. Sign-off of R32 gave SIGNOFF FAIL on
-`goals` only, where besides setup it found the pending row of a goal that
-R32 meets (skew), which its commit still listed. Release 1.1 (commit
-397398a) stays the signed-off release; it was rebuilt from its commit in an
-empty build folder as run R22: SIGNOFF PASS, `record` 18 of 18.
+Release 1.2 is run R35, built by `make signoff NUM_CORES=4` in a clean
+clone beside the lock from an empty build folder; the scan-enable tree is
+built by place from the port (Montuno-GCE design specification, section
+10). Sign-off gives **SIGNOFF PASS** (28 checks passed, every release goal
+met): setup at SS +57.3 ps against the release target of +45.5 ps, hold
+at FF +9.04 ps against +5 ps. Its stages up to the ECO stage ran at
+commits d805f27 and cfcf1f8, and the finishing stages and sign-off at
+commit 7e0b14d, whose stage inputs are the same (`runs/R35.rst`).
+`signoff run --release` was running on R35 at this commit, and its result
+is not reported here. Release 1.1 (commit 397398a) was rebuilt from its
+commit in an empty build folder as run R22: SIGNOFF PASS, `record` 18 of
+18.
 
-Two builds were running at this commit and are not reported here: R34,
-release 1.2 rebuilt from R32's routed database at commit ae0a598 with the
-hold step's 4.0 ps spread and a retry for pins without router access
-(its first attempt stopped with DRT-1231 in the hold step's route), and
-R35, a build from an empty folder at the head of main with the scan-enable
-tree built by place from the port (specification, section 10), which read
-+186.3 ps on the worst scan-enable path at placement with ideal clocks
-against +100.2 ps for the repair's tree.
+![Finished layout of R35](runs/img/routed_r35.png)
 
-![Finished layout of R30](runs/img/routed_r30.png)
-
-The picture is R30's finished database, whose floorplan, islands and macros
-R32 shares: the ten SRAM macros (yellow) in two rows of walls, the logic
-(blue) between them along the central spine and in the southern half, the
-42 spare islands (magenta), the M7 supply straps and the empty keep-out at
-the northeast corner.
+The picture is R35's finished database: the ten SRAM macros (yellow) in two
+rows of walls, the logic (blue) between them along the central spine and
+in the southern half, the 42 spare islands (magenta), the M7 supply straps
+and the empty keep-out at the northeast corner.
 
 ## Releases
 
@@ -67,7 +58,7 @@ with `build/` empty or linked to an empty cache folder.
 
 | Release | Commit | Run | Verdict | Notes |
 |---|---|---|---|---|
-| 1.2 | ae0a598 (R32 at 4418399, same stage inputs up to the route) | R32 | not signed off (setup at SS pending) | spare islands, metal-only change flow, ECO routing of changed nets only |
+| 1.2 | 7e0b14d | R35 | SIGNOFF PASS (`--release` not yet reported) | spare islands, metal-only change flow, ECO routing of changed nets only, scan-enable tree by place |
 | 1.1 | 397398a | R21, rebuilt as R22 | SIGNOFF PASS (`--release`, R21; R22 `record` 18 of 18) | planned clock tree |
 | 1.0.1 | 721ac61 | R16 | SIGNOFF PASS | clock ECO on release 1.0 |
 | 1.0 | 14de279 | R15 | SIGNOFF PASS | first release |
@@ -75,41 +66,39 @@ with `build/` empty or linked to an empty cache folder.
 ## Targets and results
 
 The table holds every target of the requirements and of the releases
-against R32, with the check that measures it.
+against R35, with the check that measures it.
 
-| Target | Requirement or release target | R32 | Measured by |
+| Target | Requirement or release target | R35 | Measured by |
 |---|---|---|---|
 | Tile time | about 12,300 cycles or less | 9,760 cycles | sign-off `bench` |
-| Cells | about 50,000 | 45,370 standard cells placed, 882 of them spares, and 10 macros | sign-off `placement` |
+| Cells | about 50,000 | 45,329 standard cells placed, 882 of them spares, and 10 macros | sign-off `placement` |
 | Outline | about 1.1:1, fixed at RTL freeze | 212.112 x 194.400 um die (41,235 um2), 207.792 x 190.080 um core (1.093:1), as release 1.1 | sign-off `goals` |
 | Utilization at floorplan | 52% | 52.2% before the islands (`make check-floorplan`) | check |
-| SLVT share | at most 25% of cells | 6.8% of 53,776 cells with taps | `make vt-share` |
-| Setup, func | met at every corner; release: at least +45.5 ps at SS | +34.8 ps at SS (**missed**), +140.2 ps at TT, +195.2 ps at FF | sign-off `slack`, `goals` |
-| Hold, func and shift | met; release: at least +5 ps at every corner | +23.8 ps at SS, +13.5 ps at TT, +8.52 ps at FF | sign-off `slack`, `goals` |
-| Setup, shift | met | +604.8 ps at SS | sign-off `slack` |
-| Port-register skew | within 45.45 ps of the mean arrival at core_clk | 38.4 ps | sign-off `clocks` |
-| Clock-pin slew | at most 60 ps at TT; SRAM clock pins at most 60 ps | 48.9 ps at the register clock pins (TT); SRAM clock pins at most 53.6 / 36.2 / 27.1 ps at SS / TT / FF | sign-off `clocks`, `make clock-tree` |
-| core_clk insertion at SS | at most 380 ps | 259 to 304 ps | `make clock-tree` |
-| core_clk skew, balanced sinks | at most 80 ps | 45.3 ps at SS, 40 ps at TT, 38 ps at FF | `make clock-tree`, sign-off `goals` |
-| Clock power | at most 6.214 mW | 5.58 mW of 99.4 mW at the workload | sign-off `power`, `goals` |
-| Hold buffers | at most 1,600 | 1,241 (scan 336, functional 590, both 23, SRAM 292) | `make hold-buffers` |
-| Static IR drop | at most 3% | 2.36% (sign-off); 2.34% on VDD and 2.31% on VSS by `make ir-report` | sign-off `ir`, `make ir-report` |
+| SLVT share | at most 25% of cells | 5.9% of 53,735 cells with taps | `make vt-share` |
+| Setup, func | met at every corner; release: at least +45.5 ps at SS | +57.3 ps at SS, +163.7 ps at TT, +216.6 ps at FF | sign-off `slack`, `goals` |
+| Hold, func and shift | met; release: at least +5 ps at every corner | +15.8 ps at SS, +12.6 ps at TT, +9.04 ps at FF | sign-off `slack`, `goals` |
+| Setup, shift | met | +582.6 ps at SS | sign-off `slack` |
+| Port-register skew | within 45.45 ps of the mean arrival at core_clk | 42.5 ps | sign-off `clocks` |
+| Clock-pin slew | at most 60 ps at TT; SRAM clock pins at most 60 ps | 54.4 ps at the register clock pins (TT); SRAM clock pins at most 53.6 / 36.3 / 27.3 ps at SS / TT / FF | sign-off `clocks`, `make clock-tree` |
+| core_clk insertion at SS | at most 380 ps | 273 to 315 ps (clock pins at most 319.4 ps) | `make clock-tree` |
+| core_clk skew, balanced sinks | at most 80 ps | 46.5 ps at SS (sign-off's figure 58.0 ps), 36 ps at TT, 32 ps at FF | `make clock-tree`, sign-off `goals` |
+| Clock power | at most 6.214 mW | 5.36 mW of 99.2 mW at the workload | sign-off `power`, `goals` |
+| Hold buffers | at most 1,600 | 1,080 (scan 324, functional 520, both 24, SRAM 212) | `make hold-buffers` |
+| Static IR drop | at most 3% | 2.40% (sign-off); 2.38% on VDD and 2.37% on VSS by `make ir-report` | sign-off `ir`, `make ir-report` |
 | Stack and layers | nothing on M8, M9, V7, V8; no GDS layer outside the kit's table | no shape above M7 and none off the layer table (R21's GDS fails on 26/0) | `make check-stack` |
 | Routing | clean | no violation, open or short | sign-off `routing`, `drc`, `lvs` |
-| Router markers, loaded afresh | none | none | `make router-markers` |
-| Spare cells | islands as planned, at most 2% of the cell area, every kind within 40 um of every logic cell, tied, fixed, outside the chains | 882 spares in 42 islands, 1.56% of the cell area, every kind within 34.91 um of every logic cell, ties, FIXED, don't-touch and scan clean | `make spare-cells` |
-| Nets the ECO stage changes | only those of its new or changed cells | 19 hold buffers added, 38 nets routed again; frozen check 6 of 6 | `make eco-frozen` |
+| Router markers, loaded afresh | none | R32: none; R35: running at this commit | `make router-markers` |
+| Spare cells | islands as planned, at most 2% of the cell area, every kind within 40 um of every logic cell, tied, fixed, outside the chains | R32: 882 spares in 42 islands, 1.56%, every kind within 34.91 um, clean; R35: running at this commit (CI passes the check on the placed database) | `make spare-cells` |
+| Nets the ECO stage changes | only those of its new or changed cells | 15 hold buffers added, 30 nets routed again; frozen check 6 of 6 | `make eco-frozen` |
 | Metal-only change | no cell added, moved or resized | trial on R27 (R31): one spare buffer used, 3 nets rerouted, 0 cells added, removed, resized or moved | `make metal-eco metal-eco-frozen` |
-| Timing views | never optimistic | none optimistic | `make views-check` |
-| Release build | `make signoff` in a clean clone from an empty build folder | R32 | run record |
+| Timing views | never optimistic | R32: none optimistic; R35: running at this commit | `make views-check` |
+| Release build | `make signoff` in a clean clone from an empty build folder | R35 | run record |
 | Release 1.1 rebuilt | SIGNOFF PASS, `record` 18 of 18 | R22: SIGNOFF PASS, 18 of 18 | run record |
-| Sign-off | SIGNOFF PASS | **SIGNOFF FAIL** on goals only: setup at SS, and a stale pending row (27 passed) | `signoff run` |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** (28 passed) | `signoff run` |
 
 Sign-off figures are from `make signoff NUM_CORES=4 SIGNOFF_FLAGS=--record`
-in the clone of R32 (commit 4418399), the own checks from the same run.
-`runs/signoff.csv` still holds R30's rows. The integration notes
-(`doc/integration.rst`) give R32's figures, and R11's for the pins, which
-R32's abstract keeps.
+in the clone of R35, which wrote `runs/signoff.csv`; the own checks from
+the same run.
 
 ## Status
 
@@ -123,44 +112,45 @@ Closed for release 1.2:
   fails on release 1.1 and on a database whose spares lack their supplies,
   and which CI runs on the placed database.
 - The ECO stage routes only the nets of the cells that it adds or changes
-  (R24; R32: 19 buffers, 38 nets).
+  (R24; R35: 15 buffers, 30 nets).
 - The ECO stage's repair step runs in the global router's incremental
   session; the old RSZ-0074 stop and global-router crash came from
   running without it (R28). The rounds stay off by default: sizing does
-  not shorten the long wires that set the worst paths, and R33's round
-  on R32 left setup 6.9 ps worse.
+  not shorten long wires, and R33's round on R32 left setup 6.9 ps worse.
 - A metal-only change flow (`make metal-eco`, `flow/metal_eco.tcl`) and
   its frozen check (`signoff/metal_eco.toml`); a trial with one spare
   buffer on R27 passed with no cell added, removed, resized or moved
   (R31).
-- core_clk skew at SS, 45.3 ps (R32), after delay buffers in front of the
+- Setup at SS, +57.3 ps (R35), after clock gate copies stop at `ICGx5`
+  (R32) and the scan-enable tree is built by place (R35); five earlier
+  builds missed the target (best R27, +36.3 ps).
+- Hold at FF, +9.04 ps (R35), with the hold step's threshold 4.0 ps above
+  the target after R30's gap of 3.8 ps.
+- core_clk skew, 46.5 ps at SS (R35), after delay buffers in front of the
   leaves that stay early (specification, section 9.4).
-- Hold at FF, +8.52 ps (R32). The hold step's threshold now lies 4.0 ps
-  above the target, after R30's gap of 3.8 ps.
-- No clock gate copy on a failing setup path (R32), after the gate copies
-  stop at `ICGx5`.
 - The GDS holds no layer outside the kit's layer table, and the stack check
   fails on any such layer (R21's GDS fails on 26/0).
 
 Open:
 
-- Setup at SS, +34.8 ps in R32 against +45.5 ps (pending, five builds;
-  best R27 +36.3 ps). The cause is the scan-enable tree: its paths count
-  from fabric_clk's mean arrival and have one core_clk period, and the
-  placement repair's tree takes 290 ps at SS, about 15 ps more than the
-  target leaves. The tree built by place (R35) is being built.
-- Release 1.2's rebuild from R32's routed database (R34), with the hold
-  step's 4.0 ps spread and the DRT-1231 retry, has not finished, and
-  `signoff run --release` has not been run.
+- `signoff run --release` on R35, and R35's router-marker, spare-cell and
+  view checks, were running at this commit.
+- The ECO stage's route can leave violations against unchanged nets'
+  wires, which no step checks (R34: 25 with 28 hold buffers on R32's
+  block; design review B5). The DRT-1231 stop that R34 met is handled by
+  a retry.
+- The integration notes (`doc/integration.rst`) give R32's figures where
+  they name R32, not yet R35's.
 - The design review's cases S1 and S4 (a spare flip-flop on a gated leaf
   and its scan stitching) need a trial change with a spare flip-flop; the
   changed database of R31 had no whole sign-off run.
 - DRC ran on the windows that the kit's deck samples, not on the whole die,
   and LVS is by trace, with no device extraction. Four lanes are not built.
 - CI is over its 20-minute aim: 22 minutes on six cores at commit
-  8e04e68, and 31 minutes at commit d2e9ab5 on a machine that also ran two
-  builds; the scan-enable tree built by place adds about 4 minutes to the
-  placement stage.
+  8e04e68; at commit 294bacf it passed in 33 minutes on four cores on a
+  machine that also ran two builds. The scan-enable tree built by place
+  adds about 4 minutes to the placement stage, and its two log messages
+  reuse the numbers FLW-0943 and FLW-0944 of other scripts.
 
 RTL freeze: declared at commit ec51a2f (the tile input's registered port
 stage), the last RTL change. From the freeze on, an RTL change needs a
