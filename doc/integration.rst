@@ -11,9 +11,10 @@ Montuno-GCE integration notes
 
 Montuno-GCE is one flat hard block for the chip's seven-metal ASAP7 stack. It
 uses M1 to M7 for signals and supplies and has no shape on M8, M9, V7 or V8.
-The delivered database is that of release 1.2, run R32, built from an empty
-build folder at commit 4418399, every stage from synthesis to sign-off in
-one command.
+The delivered database is that of release 1.2, run R35, built from an empty
+build folder. Its stages up to the ECO stage ran at commits d805f27 and
+cfcf1f8, whose stage inputs are the same, and the finishing stages,
+sign-off and the project's own checks ran at commit 7e0b14d.
 Release 1.2 keeps the RTL, outline, pins, keep-out, macro placement, supply
 pins and clock-tree plan of release 1.1 (run R21), which kept those of
 release 1.0.1 (run R16). It adds 42 islands of spare cells for metal-only
@@ -21,25 +22,30 @@ changes (section 9). The islands are placed after global placement, which is
 therefore that of release 1.1, and the legalizer moved the cells under
 them. The clock trees were built again by the project's tree script as the
 Montuno-GCE design specification describes (section 9.4), now
-with the ``fabric_clk`` trunk as one node over all of its branches. The ten
+with the ``fabric_clk`` trunk as one node over all of its branches. The
+scan-enable tree is built by place from the port, with repeaters
+(Montuno-GCE design specification, section 10). The ten
 SRAM clock pins are leaves of the ``core_clk`` tree, and no clock ECO is
 made. The ECO stage's hold step buffers the hold endpoints under +9.0 ps at
 FF, 4.0 ps above the +5 ps target, and routes again only the nets that it
-changes. R32 was built with the step's earlier threshold, +8.5 ps at FF,
-3.5 ps above the target.
+changes. R35 was built with this threshold.
 
-The ECO stage of R32 applied 203 threshold-voltage swaps, added 19
-hold buffers and routed their 38 nets again, and sign-off's frozen check of
-its output against the routed database that it started from passed. Sign-off of R32 does not meet
-one release goal, setup at SS (+34.8 ps against +45.5 ps), which stands
-open in the pending list, and section 10 gives its figures. Each figure
-names the run that measured it. The block, IR, clock, sign-off, port-margin
-and view figures are R32's. The pin,
+The ECO stage of R35 applied 0 threshold-voltage swaps, added 15
+hold buffers and routed their 30 nets again, and sign-off's frozen check of
+its output against the routed database that it started from passed 6 of 6
+items. Sign-off of R35 gave SIGNOFF PASS and meets every release goal,
+among them setup at SS (+57.3 ps against +45.5 ps), and section 10 gives
+its figures. Each figure names the run that measured it. The block, IR,
+clock and sign-off figures are R35's. The view and read-back figures,
+the port margins taken from the read-back, the tap and fill counts and
+the spare-cell island figures are still those of run R32, and are marked
+with that run. The pin,
 keep-out and grid figures that were measured on run R11 still hold and are
 marked with that run. Figures that rest on the SRAM's typical-only model are
 estimates and are marked as such (section 10).
 
-The outline and contents of the block are listed below (R32).
+The outline and contents of the block are listed below (R35, but for the
+rows marked R32).
 
 ====================  ==================================================================
 Item                  Value
@@ -47,16 +53,17 @@ Item                  Value
 Die                   212.112 x 194.400 um (41,235 um2), origin at the southwest corner
 Core                  207.792 x 190.080 um, 2.16 um inside the die on every side
 Macros                ten ``fakeram_256x128`` of 16.720 x 84.000 um
-Standard cells        45,370 placed (6,962.1 um2), with 8,406 taps and 91,572 fill cells
-Utilization           53.8% of the core (cells, taps and macros)
-Spare cells           882 in 42 islands, 107.16 um2 (section 9)
+Standard cells        45,329 placed (7,000.0 um2)
+Taps and fill (R32)   8,406 taps and 91,572 fill cells
+Utilization           53.9% of the core (cells, taps and macros)
+Spare cells (R32)     882 in 42 islands, 107.16 um2 (section 9)
 Metal stack           M1 to M7, no shape above M7 in the GDS
 Keep-out              20 x 20 um at the northeast corner of the die
 Supplies              VDD and VSS, 0.7 V nominal
 ====================  ==================================================================
 
-The cell count, cell area and utilization are sign-off's, and the taps and
-fill cells were counted on the finished database.
+The cell count, cell area and utilization are sign-off's (R35), and the taps
+and fill cells were counted on R32's finished database.
 
 Eight transpose-buffer macros stand in two columns on each side of the
 central logic spine, one macro of each column at the south edge of the core
@@ -76,7 +83,8 @@ supply must reach it across the north or east edge of the keep-out, from
 outside the block. The block's M7 straps below the keep-out end at y
 169.3 um (VSS) and 169.7 um (VDD) in R11, and the grid is unchanged in R21.
 The abstract of R32 has no obstruction in the keep-out on any of its
-layers, as its read-back found (section 7).
+layers, as its read-back found (section 7). R35's views have not been read
+back.
 
 In the GDS of R11 and R21 the keep-out held, besides the die boundary, one
 rectangle of its size on GDS layer 26/0, which is not a layer of the kit's
@@ -85,7 +93,7 @@ placement blockage, which KLayout's DEF reader drew at stream-out on a layer
 that it numbered itself. Release 1.2 streams the GDS without placement
 blockages and regions, and the placement blockage stays in the database.
 The stack check of section 8, which fails on any layer outside the kit's
-table, passed on R32's finished GDS, which has no shape on layer 26/0.
+table, passed on R35's finished GDS, which has no shape on layer 26/0.
 
 2. Pins
 =======
@@ -171,7 +179,7 @@ Ports                Pins  Pin centres, x (um)
 ``ahb_hrdata``       32    117.801 to 140.121
 ===================  ====  ===========================
 
-Every port has a buffer inside the block in R32, ``scan_in[6]`` and
+Every port has a buffer inside the block in R35, ``scan_in[6]`` and
 ``scan_in[7]`` included, as sign-off's electrical check found. The budgets
 of section 5 assume a ``BUFx2_ASAP7_75t_L`` driving
 each input, the clocks included, and 4 fF on each output.
@@ -192,9 +200,9 @@ The six straps of each net under the keep-out reach the south edge only.
 
 The supply pins are listed below (R11). Each pin is an M7 rectangle of 0.544
 x 1.0 um at the end of its strap, and x gives the west edges of the first and
-last pins. R32 has the same pins, 66 of each net on the north edge and 72 on
-the south edge, in its abstract and in its IR check, and its abstract has
-them at the positions of the table.
+last pins. R35 has the same pins in its IR check, 66 of each net on the
+north edge and 72 on the south edge. R32 had them in its abstract and in
+its IR check, and its abstract has them at the positions of the table.
 
 ====  =====  ========  =======  ====  =======================  =======================
 Net   Layer  Width     Pitch    Pins  South edge, x (um)       North edge, x (um)
@@ -211,7 +219,7 @@ um east of each VSS strap.
 
 The block's own static drop must be at most 3% of 0.7 V (21 mV) on each net,
 with ideal supplies at its 138 pin shapes of the net. The sign-off ``ir``
-check of R32 gave the figures below at the workload's 99.4 mW (142 mA),
+check of R35 gave the figures below at the workload's 99.2 mW (142 mA),
 typical corner, of which 75.8 mW is counted in the ten SRAMs. They are
 estimates, because the SRAM has a typical-only model and its power is
 assumed.
@@ -219,18 +227,19 @@ assumed.
 =====  ===============  =============================================  ===============
 Net    Drop             Worst point                                    Left to 3%
 =====  ===============  =============================================  ===============
-VDD    2.36% (16.5 mV)  a trunk clock buffer at (58.8, 65.6) um        0.64% (4.5 mV)
-VSS    2.34% (16.3 mV)  the same buffer at (58.8, 65.3) um             0.66% (4.7 mV)
+VDD    2.40% (16.8 mV)  a register at (58.8, 124.5) um                 0.60% (4.2 mV)
+VSS    2.39% (16.7 mV)  a leaf clock buffer at (58.8, 124.2) um        0.61% (4.3 mV)
 =====  ===============  =============================================  ===============
 
-The project's own IR check of R32 counts the standard cells at the
-workload's toggles and each SRAM at 5 mW, 72.9 mW in all. It finds its
-worst points at the same place, with 2.34% on VDD and 2.31% on VSS.
+The project's own IR check of R35 counts the standard cells at the
+workload's toggles and each SRAM at 5 mW, 72.7 mW in all, also an estimate.
+It finds its worst points at the same place, with 2.38% on VDD and 2.37% on
+VSS.
 
 A drop in the chip grid at the strap ends adds to the block's own drop. If
-the chip holds the block to the same 3% in all, its grid may drop at most 4.5
-mV on each net at the pins (R32). The average current is about 1.0 mA
-per pin shape.
+the chip holds the block to the same 3% in all, its grid may drop at most 4.2
+mV on each net at the pins (R35, estimate). The average current is about
+1.0 mA per pin shape.
 
 4. Clocks, resets and modes
 ===========================
@@ -241,13 +250,13 @@ per pin shape.
 The two clocks are asynchronous and have no common period. Each has one tree
 from its pin on the south edge, built from buffers (``BUFx2`` to ``BUFx24``)
 and copies of the design's clock gates by the project's tree script
-(Montuno-GCE design specification, section 9.4). In R32 the ``core_clk``
+(Montuno-GCE design specification, section 9.4). In R35 the ``core_clk``
 sinks lie seven to nine cells below the clock pin (the ten SRAM clock pins
-and 7,651 registers seven, 312 registers eight and one register nine, with
-22 delay buffers on 21 early leaves), and each ``fabric_clk`` sink lies
-four. The ``core_clk`` tree has 517 leaves, 120 branches and 367 clock-gate
-copies, and the ``fabric_clk`` tree 18 leaves and 7 branches. The clock trees take 5.58 mW of the workload's 99.4 mW at
-TT (R32).
+and 7,774 registers seven, 188 registers eight and two registers nine, with
+17 delay buffers on 15 early leaves), and each ``fabric_clk`` sink lies
+four. The ``core_clk`` tree has 519 leaves, 119 branches and 369 clock-gate
+copies, and the ``fabric_clk`` tree 18 leaves and 6 branches. The clock
+trees take 5.36 mW of the workload's 99.2 mW at TT (R35, estimate).
 
 ==============  =========  ==========  ==============================================
 Clock           Period     Frequency   Sinks
@@ -258,35 +267,36 @@ Clock           Period     Frequency   Sinks
 
 The port budgets of section 5 count from each clock's mean arrival at the
 block's registers, with the SRAM clock pins left out. The table gives that
-mean for R32 at each corner from sign-off's clock figure, on its own
+mean for R35 at each corner from sign-off's clock figure, on its own
 extraction, and the port register farthest from it from sign-off's clock
 check. The project's clock-tree check on the finished database gives the
-same means at SS, 278.0 ps and 224.5 ps.
+same means at SS, 293.1 ps and 208.1 ps.
 
 ==============  ======  ==========  ==================
 Clock           Corner  Mean        Port register
                                     farthest from mean
 ==============  ======  ==========  ==================
-``core_clk``    SS      278.0 ps    18.8 ps
-``core_clk``    TT      212.9 ps    16.7 ps
-``core_clk``    FF      176.0 ps    15.9 ps
-``fabric_clk``  SS      224.5 ps    38.4 ps
-``fabric_clk``  TT      180.6 ps    30.5 ps
-``fabric_clk``  FF      154.6 ps    26.5 ps
+``core_clk``    SS      293.1 ps    17.0 ps
+``core_clk``    TT      225.5 ps    14.7 ps
+``core_clk``    FF      186.8 ps    16.2 ps
+``fabric_clk``  SS      208.1 ps    42.5 ps
+``fabric_clk``  TT      166.0 ps    33.2 ps
+``fabric_clk``  FF      141.0 ps    27.9 ps
 ==============  ======  ==========  ==================
 
 Each SRAM clock pin is a leaf of its own on a branch of its class, and no
 clock ECO is made in release 1.1 or 1.2. At SS the ten SRAM clock pins are
-clocked at 280.3 to 303.4 ps, inside the registers' range, and see at most
-53.6 ps of transition (R32, clock-tree check). The 7,974 ``core_clk`` clock
-pins are clocked at 259.2 to 304.5 ps at SS, and their balanced skew of
-45.3 ps meets the tree's goal of 80 ps. The latest is a tile-input
-register (``u_tile_in.g_buffer[0].g_slot[0].g_head.first_q``). The ``fabric_clk`` clock
-pins are clocked at 186.1 to 227.8 ps at SS. The register clock pins see at
-most 48.9 ps of transition at TT (sign-off), within the limit of 60 ps,
-which applies at TT, and 64.5 ps at SS (clock-tree check). The port registers must lie within 5% of
-the period of the mean (45.45 ps at ``core_clk``, 100 ps at
-``fabric_clk``), and in R32 none is over at any corner.
+clocked at 292.3 to 319.4 ps, the latest 4.5 ps after the latest register
+(314.9 ps), and see at most 53.6 ps of transition (R35, clock-tree check).
+The 7,974 ``core_clk`` clock pins are clocked at 272.9 to 319.4 ps at SS,
+and their balanced skew of 46.5 ps meets the tree's goal of 80 ps. The
+latest is an SRAM clock pin (``u_kernel.u_store_int.u_ram/clk``). The
+``fabric_clk`` clock pins are clocked at 165.6 to 223.6 ps at SS. The
+register clock pins see at most 54.4 ps of transition at TT (sign-off),
+within the limit of 60 ps, which applies at TT, and 70.1 ps at SS
+(clock-tree check). The port registers must lie within 5% of the period of
+the mean (45.45 ps at ``core_clk``, 100 ps at ``fabric_clk``), and in R35
+none is over at any corner.
 
 4.2 Resets
 ----------
@@ -314,8 +324,8 @@ Reset             Domain      Behaviour                                         
 ================  ==========  ===================================================  ================
 
 ``core_rst_n`` is bounded to one core period from its pin to the
-synchronizer's first stage and has no hold check (setup margin 861.9 ps at
-SS, R32). ``ahb_hresetn`` has the AHB budget of section 5.
+synchronizer's first stage and has no hold check (setup margin 862.5 ps at
+SS, R35). ``ahb_hresetn`` has the AHB budget of section 5.
 
 4.3 Power-up order
 ------------------
@@ -384,17 +394,19 @@ mode every data and scan port has a budget of 2.0 ns at the 10 ns clocks.
 5.2 Margins
 -----------
 
-All budgets are met in R32's sign-off and in its read-back, and the worst
-setup path of the block runs from ``scan_en`` to the scan enable of a
-tile-input flip-flop (``u_tile_in.g_buffer[1].g_slot[2].slot_q[42]``) with
-+34.8 ps at SS. The worst slack of each port group in the functional mode
-is given below for R32. The figures are from the read-back's flat
-timing of R32 with ideal data inputs (section 7), under the sign-off
-derates, SPEF and functional constraints. The ``scan_en`` and
-``core_rst_n`` rows are sign-off's, from each endpoint's worst path, since
-the flat timing gives one setup figure for ``scan_en`` over both clocks.
-The flat timing, with no driving cell on the clock pins, reads ``scan_en``
-into core_clk 25.1 ps better at SS than sign-off.
+All budgets are met in R35's sign-off, and in R32's sign-off and
+read-back. The worst setup path of R35 runs from ``scan_en`` to the scan
+enable of an engine flip-flop
+(``u_engine.u_commutator_c.lane1_line[0][6]``) with +57.3 ps at SS. The
+worst slack of each port group in the functional mode is given below. The
+figures of the data rows are R32's, from the read-back's flat timing of
+R32 with ideal data inputs (section 7), under the sign-off derates, SPEF
+and functional constraints; R35's views are not yet read back. The
+``scan_en`` and ``core_rst_n`` rows are R35's sign-off, from each
+endpoint's worst path, since the flat timing gives one setup figure for
+``scan_en`` over both clocks. In R32 the flat timing, with no driving cell
+on the clock pins, read ``scan_en`` into core_clk 25.1 ps better at SS
+than sign-off.
 
 =========================  ========  ========  ========  =======  =======  =======
 Ports                      Setup     Setup     Setup     Hold     Hold     Hold
@@ -411,14 +423,14 @@ Ports                      Setup     Setup     Setup     Hold     Hold     Hold
 ``scan_out[0:7]``          331.05    394.55    433.69    115.92   75.44    53.66
 ``scan_in[8]``             1,436.85  1,514.07  1,554.36  104.04   63.16    41.66
 ``scan_out[8]``            1,444.07  1,502.97  1,537.90  185.13   135.00   105.17
-``scan_en``, fabric_clk    1,228.31  1,330.98  1,383.91  135.58   111.93   100.88
-``scan_en``, core_clk      34.83     140.22    195.17    .        .        .
-``core_rst_n``             861.87    875.60    883.09    .        .        .
+``scan_en``, fabric_clk    1,276.76  1,371.37  1,421.04  92.38    55.65    37.79
+``scan_en``, core_clk      57.30     163.69    216.59    .        .        .
+``core_rst_n``             862.49    875.95    883.36    .        .        .
 =========================  ========  ========  ========  =======  =======  =======
 
 Sign-off drives each input and clock pin through a ``BUFx2``, as section 2
-assumes. On the paths it records (each output and each endpoint's worst
-path), it gives the same output figures to 0.01 ps and input hold margins
+assumes. In R32, on the paths it records (each output and each endpoint's
+worst path), it gives the same output figures to 0.01 ps and input hold margins
 no smaller than those of the table, but for ``scan_in[0:7]`` at TT, where
 it gives 35.86 ps. Its input setup margins are 4.0 to 52.2
 ps smaller, the most at SS, where the ``ahb_*`` inputs have 433.69 ps and
@@ -428,7 +440,7 @@ The smallest hold margins at FF are those of the ``tile_*`` inputs, from
 16.23 ps (``tile_desc[30]``), then ``ahb_hwdata[2]`` (21.56 ps) and
 ``scan_in[2]`` (21.99 ps), and the chip paths into these inputs must not be
 faster than the budget's minimum of 0. The
-``scan_en`` paths into core_clk at TT and FF end at SRAM chip enables and
+``scan_en`` paths into core_clk at TT and FF end at SRAM chip enables in R35 and
 are estimates (section 10). The worst output setup paths of ``tile_ready``
 and ``pot_valid`` start at the reset synchronizer's output register.
 
@@ -437,9 +449,9 @@ and ``pot_valid`` start at the reset synchronizer's output register.
 
 Full scan uses ASAP7 SDFH mux-D flip-flops, stitched by placement into nine
 chains, none crossing a clock domain. Every one of the 8,273 registers is on
-a chain. The chains below were traced on R32's finished database from each
+a chain. The chains below were traced on R35's finished database from each
 ``scan_in`` through the scan input and QN output of every flip-flop to its
-``scan_out``. The scan-shift check of R32 then shifted a pattern through
+``scan_out``. The scan-shift check of R35 then shifted a pattern through
 each chain of the routed netlist in simulation and passed on all nine.
 
 =======  ============  ===========  =====================
@@ -457,13 +469,14 @@ Chain    Clock         Flip-flops   ``scan_out`` polarity
 =======  ============  ===========  =====================
 
 Each SDFH flip-flop shifts out on QN and so inverts, and the polarity at
-``scan_out`` follows from the chain length. ``scan_en`` reaches 8,640 pins
-in R32, the scan enables of the 8,273 flip-flops and the test enables of the
-367 clock-gate copies. The flip-flops' scan enables are driven through a
-buffer tree that is split by place, so that no net drives more than 20
-scan-enable pins (514 buffers in R32's placement stage). The gate copies'
-test enables have a tree of their own from the input buffer of ``scan_en``
-(63 leaves and 11 branches in R32). Capture cycles, with
+``scan_out`` follows from the chain length. ``scan_en`` reaches 8,642 pins
+in R35, the scan enables of the 8,273 flip-flops and the test enables of the
+369 clock-gate copies. The flip-flops' scan enables are driven through a
+buffer tree that place builds from the port, with repeaters, so that no net
+drives more than 20 scan-enable pins (868 buffers over 8,346 scan-enable
+pins in R35's placement stage; Montuno-GCE design specification,
+section 10). The gate copies' test enables have a tree of their own from
+the input buffer of ``scan_en`` (60 leaves and 10 branches in R35). Capture cycles, with
 ``scan_en`` low, are timed by the functional constraints.
 
 The flip-flops within each chain are ordered by clock leaf once the tree is
@@ -471,8 +484,8 @@ built. Chain membership, ports, lengths and polarities are as listed, and
 only the order of the bits within a chain differs between releases, because
 the leaves are built again. Scan patterns are therefore generated from the
 netlist of the delivered database. The spare flip-flops of section 9 are on
-no chain. Scan hops between leaves are repaired for hold, and 336 of
-R32's 1,241 hold buffers serve scan inputs alone (hold-buffer check).
+no chain. Scan hops between leaves are repaired for hold, and 324 of
+R35's 1,080 hold buffers serve scan inputs alone (hold-buffer check).
 
 7. Hand-off views
 =================
@@ -682,35 +695,35 @@ The ``fakeram_256x128`` macro has one Liberty view, at the typical corner
 delay. The following figures therefore rest on that model and are estimates:
 
 * the timing of every path that meets an SRAM, at every corner, and the
-  SRAM arcs of the timing models, among them R32's worst setup paths at TT
+  SRAM arcs of the timing models, among them R35's worst setup paths at TT
   and FF (``scan_en`` into SRAM chip enables)
-* the power of 99.4 mW (R32), of which 75.8 mW is counted in the ten
+* the power of 99.2 mW (R35), of which 75.8 mW is counted in the ten
   SRAMs, and the IR drop of section 3.2
 
 The SRAM has no layout in the block's GDS, and the sign-off's DRC and LVS
 take it as its LEF pins.
 
-Sign-off of R32 does not cover the following:
+Sign-off of R35 does not cover the following:
 
 * DRC. The kit's deck ran 258 rules on 88 of the die's 440 windows and found
-  no marker in the rules it judges. The 50,767 markers in 16 rules that
+  no marker in the rules it judges. The 50,601 markers in 16 rules that
   stock blocks break too are not judged. The other windows were not run.
 * LVS. ASAP7 has no LVS deck. The GDS's metal and vias were traced to the
   cells' pins, and no device was extracted.
 
-Sign-off of the delivered database, R32, ran in its clean clone on the
-finished database and gave SIGNOFF FAIL, so release 1.2 is not signed off.
-One release goal is missed. Functional setup at SS is +34.8 ps against
-the target of +45.5 ps, on the path from ``scan_en`` to the scan enable of
-a tile-input flip-flop (``u_tile_in.g_buffer[1].g_slot[2].slot_q[42]``),
-and stands open in the pending list. Every other goal is met, among them
-the balanced skew of ``core_clk`` at SS, 45.3 ps against 80 ps. The goals
-check also failed its item for the pending list's skew row, which the list
-of R32's commit still held although the skew is met. Every other check
-passed. Functional setup is +34.8 ps at SS, +140.2 ps at TT
-and +195.2 ps at FF, shift setup +604.8 ps at SS, and hold +23.8, +13.5 and
-+8.5 ps at SS, TT and FF in both modes. The clock network draws 5.58 mW of
-99.4 mW at the workload. Routing has no open, short or violation on 46,001
-signal nets. Release 1.1 (R21, commit fa6787d) passed sign-off with setup
-+49.7 ps at SS, hold +5.0 ps at FF and a skew of 76.1 ps. What the
-sign-off does not cover is listed above.
+Sign-off of the delivered database, R35, ran in its clean clone on the
+finished database and gave SIGNOFF PASS, with 28 checks passed and none
+failed; the frozen, antenna, rebuilt, levels, faults and record checks do
+not apply to it. Every release goal is met: functional setup at SS is
++57.3 ps against the target of +45.5 ps, on the path from ``scan_en`` to
+the scan enable of an engine flip-flop
+(``u_engine.u_commutator_c.lane1_line[0][6]``), hold is +9.04 ps at FF
+against +5 ps, the clock network draws 5.36 mW against at most 6.214 mW,
+and sign-off's clock skew is 58.0 ps against at most 80 ps. Functional
+setup is +57.3 ps at SS, +163.7 ps at TT and +216.6 ps at FF, shift setup
++582.6 ps at SS, and hold +15.8, +12.6 and +9.04 ps at SS, TT and FF in
+both modes. The clock network draws 5.36 mW of 99.2 mW at the workload
+(estimate). Routing has no open, short or violation on 45,960 signal nets.
+Release 1.1 (R21, commit fa6787d) passed sign-off with setup +49.7 ps at
+SS, hold +5.0 ps at FF and a skew of 76.1 ps. What the sign-off does not
+cover is listed above.

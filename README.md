@@ -81,7 +81,7 @@ against R35, with the check that measures it.
 | Port-register skew | within 45.45 ps of the mean arrival at core_clk | 42.5 ps | sign-off `clocks` |
 | Clock-pin slew | at most 60 ps at TT; SRAM clock pins at most 60 ps | 54.4 ps at the register clock pins (TT); SRAM clock pins at most 53.6 / 36.3 / 27.3 ps at SS / TT / FF | sign-off `clocks`, `make clock-tree` |
 | core_clk insertion at SS | at most 380 ps | 273 to 315 ps (clock pins at most 319.4 ps) | `make clock-tree` |
-| core_clk skew, balanced sinks | at most 80 ps | 46.5 ps at SS (sign-off's figure 58.0 ps), 36 ps at TT, 32 ps at FF | `make clock-tree`, sign-off `goals` |
+| core_clk skew, balanced sinks | at most 80 ps | 46.5 ps at SS (sign-off's `clock_skew_ns`, 58.0 ps, against the goal of 80 ps), 36 ps at TT, 32 ps at FF | `make clock-tree`, sign-off `goals` |
 | Clock power | at most 6.214 mW | 5.36 mW of 99.2 mW at the workload | sign-off `power`, `goals` |
 | Hold buffers | at most 1,600 | 1,080 (scan 324, functional 520, both 24, SRAM 212) | `make hold-buffers` |
 | Static IR drop | at most 3% | 2.40% (sign-off); 2.38% on VDD and 2.37% on VSS by `make ir-report` | sign-off `ir`, `make ir-report` |
@@ -139,8 +139,9 @@ Open:
   wires, which no step checks (R34: 25 with 28 hold buffers on R32's
   block; design review B5). The DRT-1231 stop that R34 met is handled by
   a retry.
-- The integration notes (`doc/integration.rst`) give R32's figures where
-  they name R32, not yet R35's.
+- The integration notes (`doc/integration.rst`) give R35's figures except
+  the views' and abstract's read-back, the data-port margins, the tap and
+  fill counts and the spare-cell figures, which are R32's and say so.
 - The design review's cases S1 and S4 (a spare flip-flop on a gated leaf
   and its scan stitching) need a trial change with a spare flip-flop; the
   changed database of R31 had no whole sign-off run.
