@@ -137,6 +137,22 @@ this record::
     ir_report: PASS  VDD 2.38% ...; VSS 2.37% ...
     vt_share: 53735 cells, LVT 50544, SLVT 3191 (5.9 %), RVT 0, other 0, limit 25 %
 
+    router_markers: PASS  no router marker (6_final.odb, pin access run afresh, ... 1068 s)
+    views_readback: PASS  (none optimistic at SS, TT and FF)
+    spare_cells: PASS  882 spares in 42 islands in 6_final.odb, area 1.55 %, worst reach 35.96 um (limit 40 um), ties, FIXED, don't-touch and scan clean
+
 The register clock slew at SS reads 70 ps (the specification bounds it at
-TT, 54.4 ps there by sign-off). The router-marker, spare-cell and view
-checks were still running.
+TT, 54.4 ps there by sign-off).
+
+6. Release run
+==============
+
+``signoff run signoff/montuno_gce.toml --release --out build/signoff_release
+-j 6`` in the same clone, after the run above had written
+``runs/signoff.csv``::
+
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS montuno_gce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+R35 is release 1.2.

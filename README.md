@@ -38,8 +38,8 @@ met): setup at SS +57.3 ps against the release target of +45.5 ps, hold
 at FF +9.04 ps against +5 ps. Its stages up to the ECO stage ran at
 commits d805f27 and cfcf1f8, and the finishing stages and sign-off at
 commit 7e0b14d, whose stage inputs are the same (`runs/R35.rst`).
-`signoff run --release` was running on R35 at this commit, and its result
-is not reported here. Release 1.1 (commit 397398a) was rebuilt from its
+`signoff run --release` on R35 gives SIGNOFF PASS (29 passed, `record`
+18 of 18 against the figures that R35's run wrote). Release 1.1 (commit 397398a) was rebuilt from its
 commit in an empty build folder as run R22: SIGNOFF PASS, `record` 18 of
 18.
 
@@ -58,7 +58,7 @@ with `build/` empty or linked to an empty cache folder.
 
 | Release | Commit | Run | Verdict | Notes |
 |---|---|---|---|---|
-| 1.2 | 7e0b14d | R35 | SIGNOFF PASS (`--release` not yet reported) | spare islands, metal-only change flow, ECO routing of changed nets only, scan-enable tree by place |
+| 1.2 | 7e0b14d | R35 | SIGNOFF PASS (`--release`, `record` 18 of 18) | spare islands, metal-only change flow, ECO routing of changed nets only, scan-enable tree by place |
 | 1.1 | 397398a | R21, rebuilt as R22 | SIGNOFF PASS (`--release`, R21; R22 `record` 18 of 18) | planned clock tree |
 | 1.0.1 | 721ac61 | R16 | SIGNOFF PASS | clock ECO on release 1.0 |
 | 1.0 | 14de279 | R15 | SIGNOFF PASS | first release |
@@ -87,14 +87,14 @@ against R35, with the check that measures it.
 | Static IR drop | at most 3% | 2.40% (sign-off); 2.38% on VDD and 2.37% on VSS by `make ir-report` | sign-off `ir`, `make ir-report` |
 | Stack and layers | nothing on M8, M9, V7, V8; no GDS layer outside the kit's table | no shape above M7 and none off the layer table (R21's GDS fails on 26/0) | `make check-stack` |
 | Routing | clean | no violation, open or short | sign-off `routing`, `drc`, `lvs` |
-| Router markers, loaded afresh | none | R32: none; R35: running at this commit | `make router-markers` |
-| Spare cells | islands as planned, at most 2% of the cell area, every kind within 40 um of every logic cell, tied, fixed, outside the chains | R32: 882 spares in 42 islands, 1.56%, every kind within 34.91 um, clean; R35: running at this commit (CI passes the check on the placed database) | `make spare-cells` |
+| Router markers, loaded afresh | none | none (pin access run afresh) | `make router-markers` |
+| Spare cells | islands as planned, at most 2% of the cell area, every kind within 40 um of every logic cell, tied, fixed, outside the chains | 882 spares in 42 islands, 1.55% of the cell area, every kind within 35.96 um of every logic cell, ties, FIXED, don't-touch and scan clean | `make spare-cells` |
 | Nets the ECO stage changes | only those of its new or changed cells | 15 hold buffers added, 30 nets routed again; frozen check 6 of 6 | `make eco-frozen` |
 | Metal-only change | no cell added, moved or resized | trial on R27 (R31): one spare buffer used, 3 nets rerouted, 0 cells added, removed, resized or moved | `make metal-eco metal-eco-frozen` |
-| Timing views | never optimistic | R32: none optimistic; R35: running at this commit | `make views-check` |
+| Timing views | never optimistic | none optimistic at SS, TT and FF | `make views-check` |
 | Release build | `make signoff` in a clean clone from an empty build folder | R35 | run record |
 | Release 1.1 rebuilt | SIGNOFF PASS, `record` 18 of 18 | R22: SIGNOFF PASS, 18 of 18 | run record |
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** (28 passed) | `signoff run` |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** (28 passed; `--release` 29 passed) | `signoff run` |
 
 Sign-off figures are from `make signoff NUM_CORES=4 SIGNOFF_FLAGS=--record`
 in the clone of R35, which wrote `runs/signoff.csv`; the own checks from
@@ -104,6 +104,8 @@ the same run.
 
 Closed for release 1.2:
 
+- Release 1.2 (R35): SIGNOFF PASS, and `signoff run --release` SIGNOFF
+  PASS with `record` 18 of 18; every own check passes on R35.
 - Release 1.1 rebuilt by its own recipe from commit 397398a in an empty
   build folder (R22): SIGNOFF PASS, `record` 18 of 18.
 - Spare cells: the plan (specification, section 12, reviewed by cases in
@@ -133,8 +135,6 @@ Closed for release 1.2:
 
 Open:
 
-- `signoff run --release` on R35, and R35's router-marker, spare-cell and
-  view checks, were running at this commit.
 - The ECO stage's route can leave violations against unchanged nets'
   wires, which no step checks (R34: 25 with 28 hold buffers on R32's
   block; design review B5). The DRT-1231 stop that R34 met is handled by
