@@ -401,7 +401,8 @@ enable of an engine flip-flop
 worst slack of each port group in the functional mode is given below. The
 figures of the data rows are R32's, from the read-back's flat timing of
 R32 with ideal data inputs (section 7), under the sign-off derates, SPEF
-and functional constraints; R35's views are not yet read back. The
+and functional constraints. R35's views were read back (none optimistic),
+but their margins are not taken into this table. The
 ``scan_en`` and ``core_rst_n`` rows are R35's sign-off, from each
 endpoint's worst path, since the flat timing gives one setup figure for
 ``scan_en`` over both clocks. In R32 the flat timing, with no driving cell
