@@ -11,6 +11,7 @@ module gce_sequencer
   input  logic                   enable,
   input  logic [7:0]             kexp_int,
   input  logic [7:0]             kexp_top,
+  output logic                   tile_enable,
 
   // tile input
   input  logic                   line_ready,
@@ -594,19 +595,38 @@ module gce_sequencer
   logic signed [7:0] out_exponent_q;
   logic [31:0]       out_desc_q;
 
+  // KEXP is copied at the end of the first cycle in which the synchronized
+  // ENABLE is high. ahb_hresetn clears KEXP at the fabric_clk edge that
+  // clears CTRL.ENABLE, so the copy edge can meet a change of KEXP when
+  // ENABLE is cut short. Tiles are accepted only from the fifth cycle of
+  // ENABLE seen high without a break: the synchronizer's second stage high
+  // in cycle c+4 means CTRL.ENABLE, and with it KEXP, was still standing
+  // one core_clk cycle (the crossing's 909 ps bound) before the edge that
+  // ends cycle c+2, a whole cycle after the copy edge. A tile is therefore
+  // convolved with the KEXP written before ENABLE rose, or not taken.
+  logic [2:0] enable_age_q;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      enable_q   <= 1'b0;
-      kexp_int_q <= 8'd0;
-      kexp_top_q <= 8'd0;
+      enable_q     <= 1'b0;
+      enable_age_q <= 3'd0;
+      kexp_int_q   <= 8'd0;
+      kexp_top_q   <= 8'd0;
     end else begin
       enable_q <= enable;
+      if (!enable) begin
+        enable_age_q <= 3'd0;
+      end else if (enable_age_q != 3'd4) begin
+        enable_age_q <= enable_age_q + 3'd1;
+      end
       if (enable && !enable_q) begin
         kexp_int_q <= kexp_int;
         kexp_top_q <= kexp_top;
       end
     end
   end
+
+  assign tile_enable = enable & (enable_age_q == 3'd4);
 
   assign kexp_sel = desc_q[4] ? 10'(signed'(kexp_top_q)) : 10'(signed'(kexp_int_q));
   assign level    = desc_q[4] ? 10'sd0 : signed'({6'd0, desc_q[3:0]});

@@ -220,14 +220,20 @@ module gce_tile_in (
   // ==========================================================================
 
   // Registered from the next state, because the port has only part of the
-  // cycle. A buffer is free once its last point has been loaded.
+  // cycle. A buffer is free once its last point has been loaded. A tile has
+  // begun for the framing as soon as the port stage has accepted a beat of
+  // it: every beat that the port stage holds or will hold is taken, whatever
+  // ENABLE does, so that a tile the port has begun always reaches its
+  // tile_last.
   logic receiving;
   logic receiving_next;
+  logic begun_next;
   logic wr_free_next;
   logic room_next;
 
   assign receiving      = discard | (beat_cnt != 11'd0);
   assign receiving_next = discard_next | (beat_cnt_next != 11'd0);
+  assign begun_next     = receiving_next | port_open_next | spare_valid | push | ~head_free;
   assign wr_free_next   = ~full_next[wr_ptr_next] & ~(feeding_next & (feed_buf_next == wr_ptr_next));
   assign room_next      = discard_next | (beat_cnt_next[2:0] != 3'd0) | wr_free_next;
 
@@ -251,7 +257,7 @@ module gce_tile_in (
       feeding  <= feeding_next;
       feed_buf <= feed_buf_next;
       feed_cnt <= feed_cnt_next;
-      ready_q  <= room_next & (enable | receiving_next);
+      ready_q  <= room_next & (enable | begun_next);
     end
   end
 

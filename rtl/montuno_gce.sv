@@ -146,12 +146,13 @@ module montuno_gce #(
   logic                  line_take;
   logic [LANES-1:0][31:0] tile_point;
   logic                  tile_in_idle;
+  logic                  tile_enable;
 
   gce_tile_in u_tile_in (
     .clk         (core_clk),
     .rst         (core_rst),
     .scan_en     (scan_en),
-    .enable      (core_enable),
+    .enable      (tile_enable),
     .step        (step),
     .tile_valid  (tile_valid),
     .tile_ready  (tile_ready),
@@ -202,6 +203,7 @@ module montuno_gce #(
     .enable       (core_enable),
     .kexp_int     (kexp_int),
     .kexp_top     (kexp_top),
+    .tile_enable  (tile_enable),
     .line_ready   (line_ready),
     .line_exp     (line_exp),
     .line_first   (line_first),
