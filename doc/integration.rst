@@ -305,7 +305,9 @@ Each domain has its own reset, and either can be asserted alone with the
 outcome given in the Montuno-GCE interface specification, section 7. Every
 register resets synchronously, since the ASAP7 scan flip-flops have no
 asynchronous reset. Both clocks must therefore run while their reset is
-asserted.
+asserted. Outside its reset, ``fabric_clk`` may stop at any time, and
+``core_clk`` only while STATUS.IDLE = 1. The logic of a stopped clock holds
+its state, and STATUS lags by three ``fabric_clk`` edges, not cycles of time.
 
 The two resets are summarized below.
 
@@ -337,8 +339,9 @@ The block needs the following order at power-up.
    once the clocks run. The outputs are undefined until then.
 3. Release ``ahb_hresetn`` synchronously to ``fabric_clk``, within the AHB
    budget of section 5, and ``core_rst_n`` at any time, in either order.
-4. Wait for STATUS.CORE_RESET = 0, then load KEXP and both kernel stores and
-   set CTRL.ENABLE, as in the interface specification, section 6.1.
+4. Wait for STATUS.IDLE = 1 and STATUS.CORE_RESET = 0, then load KEXP and
+   both kernel stores and set CTRL.ENABLE, as in the interface
+   specification, section 6.1.
 
 The kernel stores keep their contents through a core reset but not through a
 scan test, so they are loaded again after one.

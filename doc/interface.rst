@@ -176,14 +176,20 @@ Offset   Name      Access  Fields
 
 All registers reset to 0 with ``ahb_hresetn``. KCMD reads as 0.
 
-STATUS fields are taken from the core through synchronizers, so they lag the
-core by up to three ``fabric_clk`` cycles.
+LOAD_BUSY is set by an accepted KCMD and reads 1 from the next transfer. The
+other fields are taken from the core through synchronizers and lag it by up
+to three ``fabric_clk`` cycles. After ``ahb_hresetn`` rises, ENABLED, IDLE,
+CORE_RESET and FRAME_ERROR read 0 in the first transfer, and KEXP and KCMD
+are refused in the first two cycles.
 
 ==============  =================================================================
 STATUS field    Meaning
 ==============  =================================================================
-ENABLED         The core has taken CTRL.ENABLE = 1 and accepts tiles
-IDLE            No tile is in the engine, the input buffer or the output queue
+ENABLED         The core has taken CTRL.ENABLE = 1 and accepts tiles. It falls when the
+                core sees CTRL.ENABLE fall, while the tile being received still
+                completes.
+IDLE            No tile is in the engine, the input buffer or the output queue, and
+                no tile is being received or discarded at the port
 CORE_RESET      ``core_rst_n`` is asserted, or its synchronizer has not released
 LOAD_BUSY       A kernel load is in flight to the core
 FRAME_ERROR     A broken tile was discarded since the last core reset
@@ -264,8 +270,10 @@ Event                       Outcome
                             engine, and then stops accepting tiles (as 6.3). A kernel load in
                             flight completes with its own address and data, which are held
                             outside the reset. LOAD_BUSY reads 1 until the core side of that load
-                            is idle, and KCMD is refused until then.
-Both                        The block is empty and disabled when both are released.
+                            is idle, and KCMD is refused until then. A KCMD whose response the
+                            reset cuts may or may not load, and no other word changes.
+Both                        The block is empty and disabled when both are released. A kernel load
+                            in flight is written or lost, and no other word changes.
 ==========================  ======================================================================
 
 No port accepts a transfer while the logic behind it is in reset: ``tile_ready``
@@ -275,19 +283,23 @@ is low during a core reset, ``pot_valid`` is low, and the AHB slave holds
 8. Concurrent requests on one resource
 ======================================
 
-===========================================  ==================================================================
-Requests that meet                           Outcome
-===========================================  ==================================================================
-Kernel load while the engine runs            Refused with ERROR (5.3). Loads and tile reads of a kernel store
-                                             never meet.
-AHB write to KEXP while the core uses it     Refused with ERROR (5.3).
-CTRL.ENABLE falls while a tile arrives       The tile completes as in 6.3.
-Stall and ``core_rst_n`` together            The reset wins. Every clock gate of the core opens during reset,
-                                             so gated registers take their reset values, and the engine starts
-                                             empty.
-Stall and input gap together                 The engine stops for the stall only. The gap inserts empty slots
-                                             when the engine runs.
-``tile_last`` early and ``core_rst_n``       The reset wins and the beat is dropped.
-Two AHB transfers back to back               Each is answered in its own data phase. A write followed by a read
-                                             of the same register returns the written value.
-===========================================  ==================================================================
+=========================================================  ==================================================
+Requests that meet                                         Outcome
+=========================================================  ==================================================
+Kernel load while the engine runs                          Refused with ERROR (5.3). Loads and tile reads of
+                                                           a kernel store never meet.
+AHB write to KEXP while the core uses it                   Refused with ERROR (5.3).
+CTRL.ENABLE falls while a tile arrives                     The tile completes as in 6.3.
+KCMD right after CTRL.ENABLE is cleared, as a tile begins  Accepted or refused. An accepted load is written
+                                                           before that tile's pass 3, which uses the new
+                                                           word.
+Stall and ``core_rst_n`` together                          The reset wins. Every clock gate of the core
+                                                           opens during reset, so gated registers take their
+                                                           reset values, and the engine starts empty.
+Stall and input gap together                               The engine stops for the stall only. The gap
+                                                           inserts empty slots when the engine runs.
+``tile_last`` early and ``core_rst_n``                     The reset wins and the beat is dropped.
+Two AHB transfers back to back                             Each is answered in its own data phase. A write
+                                                           followed by a read of the same register returns
+                                                           the written value.
+=========================================================  ==================================================

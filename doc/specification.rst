@@ -95,8 +95,8 @@ chosen so that the worst-case growth of one 16-point transform, 4 bits for
 the butterflies and half a bit for the twiddle, cannot overflow.
 
 * ``beta_1 = 15`` and ``s_k = beta_k - 10``.
-* ``b_k`` is the largest ``bl(P)`` over every valid output of pass k, taken
-  before the shift.
+* ``b_k`` is the largest ``bl(P)``, taken before the shift, over every
+  output of pass k, including those discarded later.
 * ``beta_(k+1) = min(max(b_k - s_k, 0), 15)``.
 
 ``s_k`` therefore lies in -10 to 5. The rule is safe without a rounding
@@ -164,27 +164,57 @@ The reference is the double-precision overlap-save convolution
 includes the 1/4,096 and ``K_full`` is the unfolded octant times
 ``2^(KEXP_sel - 15 - L)``. The error of every potential against it is at
 most 1 LSB plus 2^-6 of the largest magnitude of the tile's whole circular
-result (halo included). The figure is stated against the whole result
-because a tile whose charges lie only in the halo has tiny valid potentials.
-A tile with one small charge meets the same figure.
+result (halo included) under two conditions. The kernel octant's largest
+magnitude must be at least 2^14, with the scale carried by KEXP (section
+6.1), and the kernel must pass the tile's strongest spectral content. The
+figure is stated against the whole result because a tile whose charges lie
+only in the halo has tiny valid potentials. A tile with one small charge
+meets the same figure.
 
 The figure is set by the output shift, which allows for the worst-case
 growth of every pass. Typical data grows by 0 to 2 bits per pass against an
 allowance of 4.33, so the buffered mantissas carry 10 to 12 significant
-bits. The reference model measures the error in classes of tiles (table
-below, from ``model/accuracy.py`` with 8 seeded tiles per class).
+bits. From pass 3 on one exponent serves the whole tile, and the rounding
+noise of the tile's strongest spectral content reaches every output through
+the kernel's gain, even where the kernel suppresses that content. An octant
+loaded below 2^14 also loses bits in ``P = rnd(X K, 15)`` before the next
+pass's shift renormalizes the values. No useful bound holds for a tile
+whose strongest content the kernel suppresses, and its error can approach
+the result itself.
 
-==================  ======================================
-Tile class          Largest error / largest circular value
-==================  ======================================
-mixed charges       7.6e-3
-smooth              5.5e-3
-clustered           5.2e-3
-one small charge    1.7e-3
-full-scale lines    2.2e-3
-full-scale random   4.4e-3
-halo only           7.2e-3
-==================  ======================================
+The reference model gives the largest error over the largest circular
+value for the classes of tiles below. Its kernels are the intermediate
+spectrum of an MSM kernel of grid spacing 2 (radius 4, largest octant
+magnitude 22,060) and the top spectrum of a Gaussian of width 1.2 cut to the
+9 x 9 x 9 cube (largest magnitude 27,859). The first seven rows come from
+``model/accuracy.py``, with 8 seeded tiles per class and KEXP swept from the
+highest value that keeps the circular result inside 24 bits down by 12. The
+other rows come from ``model/accuracy.py --outside``. Its first three rows
+repeat those tiles and that sweep with either spectrum scaled to the largest
+octant magnitude given. A checkerboard
+holds +8,388,607 and -8,388,607 by the parity of x + y + z. The line holds
+the same values alternating along x at y = z = 15, and every other charge
+is 0. The rows of both cover the two polarities.
+
+==================================================  ======================  ======================================
+Tile class                                          Kernel octant           Largest error / largest circular value
+==================================================  ======================  ======================================
+mixed charges                                       intermediate            7.6e-3
+smooth                                              intermediate            5.5e-3
+clustered                                           intermediate            5.2e-3
+one small charge                                    intermediate            1.7e-3
+full-scale lines                                    intermediate            2.2e-3
+full-scale random                                   intermediate            4.4e-3
+halo only                                           intermediate            7.2e-3
+the seven classes above                             either, largest 16,384  1.1e-2
+the seven classes above                             either, largest 8,191   2.0e-2
+the seven classes above                             either, largest 4,095   3.4e-2
+checkerboard (the charges of an ionic lattice)      intermediate            2.9e-2
+checkerboard with 4,194,304 at (8, 8, 8), KEXP 0    intermediate            2.4e-1 to 8.9e-1
+checkerboard with 4,194,304 at (8, 8, 8), KEXP 0    top                     2.6e-1 to 5.5e-1
+line at y = z = 15 alternating along x, KEXP -2     intermediate            4.7e-2 to 7.9e-2
+line at y = z = 15 alternating along x, KEXP -2     top                     1.6e-1 to 2.1e-1
+==================================================  ======================  ======================================
 
 3. Pass schedule
 ================
@@ -252,7 +282,9 @@ invalid. The sequencer issues bubbles in three places.
   potentials always drain.
 
 When no tile is in the engine and the last element has left the pipeline,
-the engine clock stops until a line is ready.
+the engine clock stops until a line is ready. A tile sent at full rate into
+an idle engine therefore sees ``tile_ready`` low for three cycles after its
+18th beat.
 
 3.4 Tile time
 -------------
@@ -424,7 +456,11 @@ Word ``(c, ky', r)`` sits at address ``24 ky' + 8 c + r`` with
 bits ``16 i + 15`` to ``16 i``. Slots 0 to 3 hold
 ``K_octant(kx_i, ky', r)`` for lane 0 and slots 4 to 7
 ``K_octant(kx_i, ky', 8 - r)`` for lane 1, where ``kx_i`` is the class's
-i-th octant kx. Unused slots are zero.
+i-th octant kx. Unused slots are not read. Software writes them as zero.
+
+Software scales each spectrum by a power of two so that the octant's largest
+magnitude lies in 2^14 to 2^15 - 1, and carries that power in KEXP. An octant
+loaded smaller loses accuracy (section 2.5).
 
 6.2 Reads and loads
 -------------------

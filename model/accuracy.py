@@ -150,5 +150,71 @@ def main():
     return 1 if failures else 0
 
 
+# ============================================================================
+# Outside the stated conditions
+# ============================================================================
+def checkerboard():
+    z, y, x = np.meshgrid(np.arange(16), np.arange(16), np.arange(16), indexing="ij")
+    return np.where((x + y + z) % 2 == 0, FULL_SCALE, -FULL_SCALE).astype(np.int64)
+
+
+def alternating_line():
+    tile = _empty()
+    tile[15, 15, :] = np.where(np.arange(16) % 2 == 0, FULL_SCALE, -FULL_SCALE)
+    return tile
+
+
+def error_ratio(charges, octant, kexp, top):
+    potentials, _ = model.convolve_tile(charges, octant, kexp, 0, top)
+    ref = model.reference(charges, octant, kexp, 0, top)
+    peak = circular_peak(charges, octant, kexp, 0, top)
+    return float(np.abs(potentials - ref).max()) / peak if peak > 0 else None
+
+
+def outside():
+    """Worst error / largest circular value for octants loaded small and for
+    tiles whose strongest content the kernel suppresses, both polarities."""
+    kernels = (("intermediate", model.msm_kernel()), ("top", model.gaussian_kernel()))
+    print("case                                         kernel        octant max  err/circular_peak")
+    for name, kernel in kernels:
+        spectrum = np.real(np.fft.fftn(kernel))[:model.OCTANT, :model.OCTANT, :model.OCTANT]
+        for largest in (16384, 8191, 4095):
+            octant = np.round(spectrum / np.abs(spectrum).max() * largest).astype(np.int64)
+            rng = np.random.default_rng(SEED)
+            worst = 0.0
+            for _, make in CLASSES:
+                for _ in range(TILES):
+                    for _, error, _, full in measure(make(rng), octant):
+                        if full > 0:
+                            worst = max(worst, error / full)
+            print("%-44s %-13s %10d  %.3e" % ("seven classes, KEXP swept", name, largest, worst))
+    for name, kernel in kernels:
+        octant, _ = model.spectrum_octant(kernel)
+        largest = int(np.abs(octant).max())
+        ratios = []
+        for sign in (1, -1):
+            charges = sign * checkerboard()
+            for kexp in range(-4, 3):
+                if circular_peak(charges, octant, kexp, 0, 1) < FULL_SCALE:
+                    ratios.append(error_ratio(charges, octant, kexp, 1))
+        ratios = [ratio for ratio in ratios if ratio is not None]
+        if ratios:
+            print("%-44s %-13s %10d  %.3e to %.3e" % ("checkerboard", name, largest, min(ratios), max(ratios)))
+        else:
+            print("%-44s %-13s %10d  result 0" % ("checkerboard", name, largest))
+        ratios = []
+        for sign in (1, -1):
+            charges = sign * checkerboard()
+            charges[8, 8, 8] = 4194304
+            for top in (0, 1):
+                ratios.append(error_ratio(charges, octant, 0, top))
+        print("%-44s %-13s %10d  %.3e to %.3e" % ("checkerboard, 4,194,304 at (8,8,8), KEXP 0", name, largest,
+                                                  min(ratios), max(ratios)))
+        ratios = [error_ratio(sign * alternating_line(), octant, -2, 1) for sign in (1, -1)]
+        print("%-44s %-13s %10d  %.3e to %.3e" % ("line y = z = 15 alternating, KEXP -2", name, largest,
+                                                  min(ratios), max(ratios)))
+    return 0
+
+
 if __name__ == "__main__":
-    sys.exit(main())
+    sys.exit(outside() if sys.argv[1:] == ["--outside"] else main())

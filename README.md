@@ -78,7 +78,8 @@ against R35, with the check that measures it.
 | Setup, func | met at every corner; release: at least +45.5 ps at SS | +57.3 ps at SS, +163.7 ps at TT, +216.6 ps at FF | sign-off `slack`, `goals` |
 | Hold, func and shift | met; release: at least +5 ps at every corner | +15.8 ps at SS, +12.6 ps at TT, +9.04 ps at FF | sign-off `slack`, `goals` |
 | Setup, shift | met | +582.6 ps at SS | sign-off `slack` |
-| Port-register skew | within 45.45 ps of the mean arrival at core_clk | 42.5 ps | sign-off `clocks` |
+| Port-register skew, core_clk | within 5% of the period (45.45 ps) of the mean arrival | 17.0 ps at SS | sign-off `clocks` |
+| Port-register skew, fabric_clk | within 5% of the period (100 ps) of the mean arrival | 42.5 ps at SS | sign-off `clocks` |
 | Clock-pin slew | at most 60 ps at TT; SRAM clock pins at most 60 ps | 54.4 ps at the register clock pins (TT); SRAM clock pins at most 53.6 / 36.3 / 27.3 ps at SS / TT / FF | sign-off `clocks`, `make clock-tree` |
 | core_clk insertion at SS | at most 380 ps | 273 to 315 ps (clock pins at most 319.4 ps) | `make clock-tree` |
 | core_clk skew, balanced sinks | at most 80 ps | 46.5 ps at SS (sign-off's `clock_skew_ns`, 58.0 ps, against the goal of 80 ps), 36 ps at TT, 32 ps at FF | `make clock-tree`, sign-off `goals` |
