@@ -227,8 +227,9 @@ every tile until ENABLE falls and rises again.
 After both resets, software writes KEXP, loads both kernel stores word by
 word through KADDR, KDATA0 to KDATA3 and KCMD, waiting for LOAD_BUSY = 0
 between loads, and then sets CTRL.ENABLE. The kernel word layout is given in
-the specification, section 6 (Kernel store). ``tile_ready`` rises within
-four ``core_clk`` cycles after the core sees ENABLE.
+the specification, section 6 (Kernel store). ``tile_ready`` rises five
+``core_clk`` cycles after the core sees ENABLE, because the core accepts
+tiles only once it has seen ENABLE high for five cycles in a row.
 
 6.2 Flow control
 ----------------
@@ -271,7 +272,10 @@ Event                       Outcome
                             flight completes with its own address and data, which are held
                             outside the reset. LOAD_BUSY reads 1 until the core side of that load
                             is idle, and KCMD is refused until then. A KCMD whose response the
-                            reset cuts may or may not load, and no other word changes.
+                            reset cuts may or may not load, and no other word changes. A reset
+                            that cuts a CTRL.ENABLE = 1 write short lets the core take a tile
+                            only if it saw ENABLE for five cycles, and that tile is convolved
+                            with the KEXP written before ENABLE rose.
 Both                        The block is empty and disabled when both are released. A kernel load
                             in flight is written or lost, and no other word changes.
 ==========================  ======================================================================

@@ -485,15 +485,19 @@ Every tile input lands in a register before any logic: a two-entry port
 stage holds the head beat, which the framing takes on its registered ready,
 and a second entry for the beat that arrives in the cycle after the
 framing stops. ``tile_ready`` is itself a register, high while the second
-entry is free and the core is enabled or a tile has begun at the port.
+entry is free and the core is enabled or a tile has begun at the port. The
+core counts as enabled from the fifth cycle in which it sees ENABLE high
+without a break (9.3).
 
 The tile input collects each x line of eight beats, computes its
 ``e_line`` while it arrives, and holds it until pass 1 takes it. It holds
 two lines of eight beat slots each. A beat slot is freed as soon as the
 feed has read it, so at full input rate a line arrives while the previous
 one is fed, and pass 1 takes a line in every slot. The framing
-takes beats while a line buffer is free, the core is enabled (or a tile is
-still being received) and out of reset; when it stops, the port stage fills
+takes beats while a line buffer is free, the core is enabled (or the port
+stage holds, takes or still expects a beat of a tile) and out of reset. A
+tile that the port stage has begun therefore always reaches its
+``tile_last``. When the framing stops, the port stage fills
 and ``tile_ready`` falls. The tile input feeds a line in x-mode
 element order with the rounding and saturation of section 2.2.
 
@@ -559,6 +563,7 @@ Signal                 Direction                   Scheme
 =====================  ==========================  =====================================
 CTRL.ENABLE            fabric to core              two-flop synchronizer
 KEXP                   fabric to core              held, copied on the synchronized ENABLE rise
+                                                   and used only after ENABLE stands five cycles
 Kernel load            fabric to core              four-phase handshake, payload held
 ENABLED, IDLE,         core to fabric              two-flop synchronizers
 CORE_RESET,
@@ -567,6 +572,15 @@ FRAME_ERROR
 
 Every crossing is bounded by ``set_max_delay -ignore_clock_latency`` of
 0.909 ns with a hold false path.
+
+``ahb_hresetn`` clears KEXP at the same ``fabric_clk`` edge as CTRL.ENABLE,
+so a reset right after an ENABLE = 1 write can change KEXP as the core
+copies it. The copy is taken at the end of cycle c, the first in which the
+synchronized ENABLE is high, and tiles are accepted only from cycle c + 4
+with ENABLE still high. The synchronizer's second stage high in cycle c + 4
+means that CTRL.ENABLE, and with it KEXP, still stood one crossing bound
+(0.909 ns) before the edge that ends cycle c + 2, a whole cycle after the
+copy edge.
 
 9.4 Clock trees
 ---------------
