@@ -355,8 +355,8 @@ The block has a functional mode and a scan shift mode, selected by
 ============  =============  ==============  ==============  =========================
 Mode          ``scan_en``    ``core_clk``    ``fabric_clk``  Constraints
 ============  =============  ==============  ==============  =========================
-Functional    0              0.909 ns        2.0 ns          ``montuno_gce_func.sdc``
-Shift         1              10 ns           10 ns           ``montuno_gce_shift.sdc``
+Functional    0              0.909 ns        2.0 ns          ``montuno_gce_func_*.sdc``
+Shift         1              10 ns           10 ns           ``montuno_gce_shift_*.sdc``
 ============  =============  ==============  ==============  =========================
 
 ``scan_en`` is low in functional operation, and in test it is set before the
@@ -512,8 +512,8 @@ File                                Content
 ``montuno_gce_<corner>_clocks``     Mean, early and late clock arrival per clock (``.tcl``)
 ``montuno_gce.v``                   Netlist without physical-only cells (taps, fill, decaps)
 ``montuno_gce_<corner>.spef``       Parasitics for ``SS``, ``TT`` and ``FF``
-``montuno_gce_func.sdc``            Functional constraints
-``montuno_gce_shift.sdc``           Scan shift constraints
+``montuno_gce_func_<corner>.sdc``   Functional constraints for ``SS``, ``TT`` and ``FF``
+``montuno_gce_shift_<corner>.sdc``  Scan shift constraints for ``SS``, ``TT`` and ``FF``
 ``model_<corner>/``                 The model as written and the fit's tables, not handed off
 ==================================  ===============================================================
 
@@ -521,10 +521,15 @@ The timing models are written by ``write_timing_model`` with propagated
 clocks, from a copy of the functional constraints without
 ``set_driving_cell``, because a driving cell would be counted into every arc.
 ASAP7 has one set of extraction rules, so the three SPEF files carry the
-same wires. Both SDC files source the sign-off installation's clock-arrival
-helper to place the budgets at the mean arrival, and they can be read only
-where that helper is installed. The clock files give the same arrivals as
-numbers, for a chip flow without it. R32's clock files give a mean
+same wires. The project's constraints place each port budget at the clock's
+arrival at a reference register near the mean, through the sign-off
+installation's clock-arrival helper. The hand-off SDC files source nothing.
+Each is written for one corner by ``flow/handoff_sdc.tcl``, with every budget
+given as a delay from the clock port and moved by the reference register's
+arrival at that corner (late for ``-max``, early for ``-min``), and with
+propagated clocks. ``make views-check`` reads each file in a session without
+the helper and fails unless every port keeps the setup and hold slack that
+the project's constraints give it, within 0.05 ps. R32's clock files give a mean
 ``core_clk`` arrival of 265.7 ps at SS, 204.3 ps at TT and 169.8 ps at FF,
 and 212.4, 172.2 and 148.5 ps for ``fabric_clk``. These are smaller than
 the sign-off figures of section 4.1, since the views have no driving cell

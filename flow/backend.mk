@@ -137,8 +137,9 @@ do-finish:
 # the fast view takes the slow corner's clock-to-output.  The GDS is the
 # finished one, held to the seven-metal stack before it is handed off.
 VIEW_CORNERS  = SS TT FF
+VIEW_MODES    = func shift
 VIEWS_PYTHON ?= python3
-VIEWS_INPUTS  = $(FLOW_STAMPS)/finish.sha256 flow/views.tcl flow/regions.tcl scripts/check_stack.py \
+VIEWS_INPUTS  = $(FLOW_STAMPS)/finish.sha256 flow/views.tcl flow/handoff_sdc.tcl flow/regions.tcl scripts/check_stack.py \
                 scripts/views_readback.tcl scripts/port_slacks.tcl constraints/func.sdc constraints/shift.sdc
 
 views: finish
@@ -157,19 +158,29 @@ do-views:
 	    VIEWS_CORNER=$$corner $(OPENROAD) flow/views.tcl > $(VIEWS_DIR)/views_$$corner.log 2>&1 || \
 	    { tail -n 20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
 	  grep -h 'FLW-100[159]' $(VIEWS_DIR)/views_$$corner.log; \
+	  for mode in $(VIEW_MODES); do \
+	    HANDOFF_ODB=$(FLOW_RESULTS)/6_final.odb HANDOFF_PLATFORM=$(PLATFORM_COPY) HANDOFF_DIR=$(VIEWS_DIR) \
+	      HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode $(OPENROAD) flow/handoff_sdc.tcl \
+	      > $(VIEWS_DIR)/handoff_sdc_$${mode}_$$corner.log 2>&1 || \
+	      { tail -n 20 $(VIEWS_DIR)/handoff_sdc_$${mode}_$$corner.log; exit 1; }; \
+	    grep -h 'FLW-1108' $(VIEWS_DIR)/handoff_sdc_$${mode}_$$corner.log; \
+	  done; \
 	done
 
 # Reads the views back as an integrator would: the abstract with the
 # platform's LEF in openroad, each Liberty model in sta with the block in a
 # wrapper, held port by port against the routed database itself (flat) at
-# every corner, data inputs ideal and driven.  It fails on a missing view, a
+# every corner, data inputs ideal and driven, and each mode's SDC read in a
+# session without the sign-off helper.  It fails on a missing view, a
 # pin-count mismatch, a pin off its edge, an obstruction in the keep-out, a
-# missing flat table and a model more than 2 ps optimistic at any port.
-# READBACK_LEF and READBACK_DIR point it at other files, e.g. a LEF with a
-# fault put in.
+# missing flat table, a model more than 2 ps optimistic at any port, and an
+# SDC that sources a script or moves any port's slack by more than 0.05 ps.
+# READBACK_LEF, READBACK_SDC and READBACK_DIR point it at other files, e.g.
+# a LEF with a fault put in.
 READBACK_LEF          ?= $(VIEWS_DIR)/montuno_gce.lef
 READBACK_DIR          ?= $(VIEWS_DIR)/readback
 READBACK_FLAT_CORNERS ?= $(VIEW_CORNERS)
+READBACK_SDC_CORNERS  ?= $(VIEW_CORNERS)
 READBACK_ODB          ?= $(FLOW_RESULTS)/6_final.odb
 READBACK_ENV = READBACK_VIEWS=$(VIEWS_DIR) READBACK_PLATFORM=$(PLATFORM_COPY) READBACK_OUT=$(READBACK_DIR) \
                READBACK_CORNERS="$(VIEW_CORNERS)"
@@ -186,6 +197,13 @@ views-check:
 	      $(READBACK_ENV) READBACK_PART=flat READBACK_CORNER=$$corner READBACK_ODB=$(READBACK_ODB) \
 	        $(OPENROAD) scripts/views_readback.tcl > $(READBACK_DIR)/flat_$$corner.log 2>&1 || status=1; \
 	      grep -E '^(PASS|FAIL)|^views_readback' $(READBACK_DIR)/flat_$$corner.log; \
+	    done; \
+	    for corner in $(READBACK_SDC_CORNERS); do \
+	      for mode in $(VIEW_MODES); do \
+	        $(READBACK_ENV) READBACK_PART=sdc READBACK_CORNER=$$corner READBACK_MODE=$$mode READBACK_ODB=$(READBACK_ODB) \
+	          $(OPENROAD) scripts/views_readback.tcl > $(READBACK_DIR)/sdc_$${mode}_$$corner.log 2>&1 || status=1; \
+	        grep -E '^(PASS|FAIL)|^views_readback' $(READBACK_DIR)/sdc_$${mode}_$$corner.log; \
+	      done; \
 	    done; \
 	    for corner in $(VIEW_CORNERS); do \
 	      $(READBACK_ENV) READBACK_PART=lib READBACK_CORNER=$$corner \

@@ -14,7 +14,7 @@ set out      $::env(VIEWS_DIR)
 # model takes the slow corner's clock-to-output.
 if {$corner ni {SS TT FF}} { puts stderr "views: unknown corner $corner (SS, TT or FF)"; exit 1 }
 foreach path [list $::env(VIEWS_ODB) $platform/rcx_patterns.rules $platform/lib/NLDM/fakeram_256x128.lib \
-                  $project_dir/constraints/func.sdc $project_dir/constraints/shift.sdc \
+                  $project_dir/constraints/func.sdc \
                   $project_dir/scripts/port_slacks.tcl $project_dir/scripts/views_readback.tcl] {
     if {![file exists $path]} { puts stderr "views: $path not found"; exit 1 }
 }
@@ -355,13 +355,3 @@ puts -nonewline $channel $text
 close $channel
 utl::info FLW 1005 [format "Abstract: obstructions on %d layers leave the keep-out %s %s to %s %s open" \
                         [expr {[llength $layers] / 2}] $kx $ky [lef_um $x1] [lef_um $y1]]
-
-################################################################################
-# Constraints of each mode
-################################################################################
-
-# As sign-off reads them; both source /opt/signoff/sdc.tcl for the budgets'
-# reference register (see montuno_gce_SS_clocks.tcl for its arrival).
-foreach mode {func shift} {
-    file copy -force $project_dir/constraints/$mode.sdc $out/montuno_gce_$mode.sdc
-}

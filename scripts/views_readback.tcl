@@ -91,16 +91,16 @@ if {$part eq "lef"} {
     set lef [expr {[info exists ::env(READBACK_LEF)] ? $::env(READBACK_LEF) : "$views/$design.lef"}]
 
     # Every view is there and not empty.
-    set files [list $views/$design.gds $lef $netlist $views/${design}_func.sdc $views/${design}_shift.sdc]
+    set files [list $views/$design.gds $lef $netlist]
     foreach corner $corners {
-        lappend files $views/${design}_$corner.lib $views/${design}_$corner.spef $views/${design}_${corner}_clocks.tcl
+        lappend files $views/${design}_func_$corner.sdc $views/${design}_shift_$corner.sdc $views/${design}_$corner.lib $views/${design}_$corner.spef $views/${design}_${corner}_clocks.tcl
     }
     set missing {}
     foreach path $files {
         if {![file isfile $path] || [file size $path] == 0} { lappend missing [file tail $path] }
     }
     check "views" [expr {[llength $missing] == 0}] \
-        [expr {[llength $missing] ? "missing or empty: $missing" : "[llength $files] files (GDS, LEF, netlist, 2 SDC, [llength $corners] corners of Liberty, SPEF and clock arrival)"}]
+        [expr {[llength $missing] ? "missing or empty: $missing" : "[llength $files] files (GDS, LEF, netlist, [llength $corners] corners of SDC of both modes, Liberty, SPEF and clock arrival)"}]
     if {[llength $missing]} { puts "views_readback: FAIL"; exit 1 }
 
     check "netlist" [expr {$physical == 0}] \
@@ -268,10 +268,76 @@ if {$part eq "flat"} {
 }
 
 ################################################################################
+# sdc : one mode's hand-off constraints at one corner
+################################################################################
+
+# The written SDC is read in a session that never sources the sign-off
+# helper, and every port must keep the slack that the sign-off SDC gave it
+# in the session that wrote the file.
+if {$part eq "sdc"} {
+    foreach name {READBACK_ODB READBACK_CORNER READBACK_MODE} {
+        if {![info exists ::env($name)]} { fail_input "$name is not set" }
+    }
+    set corner $::env(READBACK_CORNER)
+    set mode   $::env(READBACK_MODE)
+    set sdc [expr {[info exists ::env(READBACK_SDC)] ? $::env(READBACK_SDC) : "$views/${design}_${mode}_$corner.sdc"}]
+    set channel [open [need $sdc] r]
+    set text [read $channel]
+    close $channel
+    set helper [regexp -all -line -inline {^\s*(source\M.*|.*\m(at_mean_arrival|mean_clock_arrival|clock_arrival)\M.*)$} $text]
+    check "sdc $mode text" [expr {[llength $helper] == 0}] \
+        [expr {[llength $helper] ? "needs a script or the helper: [string trim [lindex $helper 0]]" : "[file tail $sdc] sources nothing"}]
+
+    suppress_message STA 1212
+    suppress_message STA 1010
+    foreach lib [lsort [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_*_{RVT,LVT,SLVT}_${corner}_nldm_*.lib*]] { read_liberty $lib }
+    read_liberty [need $platform/lib/NLDM/fakeram_256x128.lib]
+    read_db [need $::env(READBACK_ODB)]
+    set spef [need $views/${design}_$corner.spef]
+    read_spef $spef
+    if {[catch { source $sdc } message]} {
+        check "sdc $mode read" 0 "[file tail $sdc]: $message"
+        readback_finish "sdc $mode $corner"
+    }
+    read_spef $spef
+    set loaded [expr {[llength [info commands at_mean_arrival]] || [namespace exists ::clock_arrival]}]
+    check "sdc $mode read" [expr {!$loaded}] \
+        [expr {$loaded ? "the sign-off helper is loaded in the session" : "[file tail $sdc] read without the sign-off helper"}]
+
+    if {[catch { read_port_slacks [need $views/sdc_${mode}_${corner}_signoff.tsv] } signoff]} { fail_input $signoff }
+    set handoff {}
+    foreach row [port_slacks $signal_bits] { dict set handoff [lindex $row 0] [lrange $row 1 end] }
+    set tolerance 0.05
+    set differ {}
+    set compared 0
+    foreach port [lsort -unique [concat [dict keys $signoff] [dict keys $handoff]]] {
+        if {![dict exists $signoff $port] || ![dict exists $handoff $port]} {
+            lappend differ "$port ([expr {[dict exists $handoff $port] ? "not in the sign-off table" : "not timed"}])"
+            continue
+        }
+        foreach expected [dict get $signoff $port] found [dict get $handoff $port] kind {direction setup hold} {
+            if {$kind eq "direction" || ($expected eq "" && $found eq "")} {
+                if {$expected ne $found} { lappend differ "$port $kind $found, $expected at sign-off" }
+                continue
+            }
+            if {$expected eq "" || $found eq "" || abs($found - $expected) > $tolerance} {
+                lappend differ "$port $kind [expr {$found eq "" ? "none" : $found}], [expr {$expected eq "" ? "none" : $expected}] at sign-off"
+            } else {
+                incr compared
+            }
+        }
+    }
+    check "sdc $mode slacks" [expr {[llength $differ] == 0 && $compared > 0}] \
+        [format "%d port figures within %.2f ps of the sign-off SDC's%s" $compared $tolerance \
+             [expr {[llength $differ] ? ", [llength $differ] differ: [lrange $differ 0 3]" : ""}]]
+    readback_finish "sdc $mode $corner"
+}
+
+################################################################################
 # lib : one corner's model
 ################################################################################
 
-if {$part ne "lib"} { fail_input "READBACK_PART is '$part', not lef, flat or lib" }
+if {$part ne "lib"} { fail_input "READBACK_PART is '$part', not lef, flat, sdc or lib" }
 if {![info exists ::env(READBACK_CORNER)]} { fail_input "READBACK_CORNER is not set" }
 set corner $::env(READBACK_CORNER)
 set sample_ports [expr {[info exists ::env(READBACK_PORTS)] ? $::env(READBACK_PORTS) :

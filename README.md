@@ -174,7 +174,7 @@ Other targets:
 | `make check-floorplan early` | the floorplan check and `signoff run --early` on the placed database |
 | `make xsim scan-shift` | four-state reset simulation and scan shift through every chain |
 | `make signoff` | rebuilds everything to the finished GDS, runs the sign-off command on it and, beside it, the own checks and the hand-off views (`SIGNOFF_FLAGS=--record` also writes `runs/signoff.csv`) |
-| `make views views-check` | the hand-off views in `build/views` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) and their read-back |
+| `make views views-check` | the hand-off views in `build/views` (GDS, LEF, netlist, and Liberty, SPEF and self-contained SDC of both modes at SS, TT and FF) and their read-back |
 | `make scan-shift clock-tree hold-buffers clock-structure ir-report store-paths router-markers` | the own checks and reports on the finished database (`FINAL_ODB=` names another) |
 | `make spare-cells` | the spare islands against the specification's section 12 (`SPARE_CELLS_ODB=` names the database; CI runs it on the placed one) |
 | `make check-stack` | no shape above M7 and no GDS layer outside the kit's layer table in the finished GDS (`STACK_GDS=` names another) |
