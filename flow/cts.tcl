@@ -42,6 +42,7 @@ estimate_parasitics -placement
 ::tree::balance core_clk 5 4.0 45.0
 ::tree::balance fabric_clk 5 4.0 45.0
 ::tree::pad core_clk $::tree::pad_threshold $::tree::pad_rounds
+::tree::pad fabric_clk $::tree::pad_threshold $::tree::pad_rounds
 detailed_placement
 
 ################################################################################

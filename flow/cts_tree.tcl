@@ -214,14 +214,21 @@ proc ::tree::driver {role x y {gate NULL}} {
             [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
         }
     }
+    place $inst $x $y
+    lappend drivers $inst
+    return $inst
+}
+
+proc ::tree::place {inst x y} {
+    variable block
+    variable dbu
+    set master [$inst getMaster]
     lassign [outside_macros $x $y] x y
     set core [$block getCoreArea]
     set left [expr {min(max(round($x * $dbu - [$master getWidth] / 2), [$core xMin]), [$core xMax] - [$master getWidth])}]
     set bottom [expr {min(max(round($y * $dbu - [$master getHeight] / 2), [$core yMin]), [$core yMax] - [$master getHeight])}]
     $inst setLocation $left $bottom
     $inst setPlacementStatus PLACED
-    lappend drivers $inst
-    return $inst
 }
 
 proc ::tree::input {inst} {
@@ -396,8 +403,45 @@ proc ::tree::trunk {drivers root_net} {
     }
     set bterm [lindex [$root_net getBTerms] 0]
     set box [$bterm getBBox]
-    set root [driver root [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {[$box yMax] / 1000.0 + 3.0}]]
-    attach [input [lindex $drivers 0]] [output_net $root]
+    set root_x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+    set root_y [expr {[$box yMax] / 1000.0 + 3.0}]
+
+    # Where the trunk is one node, a branch nearer the clock pin than that
+    # node gets a trunk node of its own beside it on the root, and the
+    # trunk node moves to the centroid of the other branches.  In R36 two
+    # AHB registers beside the fabric_clk pin made a branch 130 um back from
+    # the trunk node, which with that wire took 120 ps at SS, and every
+    # scan_en budget counted 25 ps later than in R35.  The leaf pad delays
+    # the early branch.
+    set tops [list [lindex $drivers 0]]
+    if {[dict exists $::tree::trunk_spans [$root_net getName]]} {
+        set top [lindex $tops 0]
+        lassign [center [input $top]] top_x top_y
+        set near {}
+        set rest {}
+        foreach iterm [[output_net $top] getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            lassign [center $iterm] x y
+            if {abs($x - $root_x) + abs($y - $root_y) < abs($x - $top_x) + abs($y - $top_y)} {
+                lappend near [list $iterm $x $y]
+            } else {
+                lappend rest [list $iterm $x $y]
+            }
+        }
+        if {[llength $near] && [llength $rest]} {
+            foreach member $near {
+                set node [driver trunk {*}[lrange $member 1 2]]
+                attach [lindex $member 0] [output_net $node]
+                lappend tops $node
+            }
+            place $top {*}[centroid $rest]
+            utl::info FLW 1217 [format "%s: %d branches near the clock pin on trunk nodes of their own" \
+                [$root_net getName] [llength $near]]
+        }
+    }
+
+    set root [driver root $root_x $root_y]
+    foreach node $tops { attach [input $node] [output_net $root] }
     attach [input $root] $root_net
     return $root
 }

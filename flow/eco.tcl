@@ -471,18 +471,27 @@ if {$step eq "hold_pad"} {
     # The fillers go first, and the global router follows the edits.
     remove_fillers
     global_route -start_incremental
+    # One BUFx2 gives about 10 ps at FF, so an endpoint further under gets
+    # up to four in series (R36: u_ahb.error_second_q at -24.6 ps kept
+    # -15.9 ps with one).  Each buffer costs up to 20 ps of setup at SS.
     foreach entry $pins {
         lassign $entry key slack
         set pin [sta::find_pin $key]
         set setup [get_property $pin slack_max]
-        if {$setup < $::setup_target + 20.0} {
+        set count [expr {min(4, max(1, int(ceil(($::hold_target + $hold_spread - $slack) / 10.0))))}]
+        while {$count > 0 && $setup < $::setup_target + 20.0 * $count} { incr count -1 }
+        if {$count == 0} {
             utl::warn FLW 979 [format "hold %.1f ps at %s left: setup %.1f ps" $slack $key $setup]
             continue
         }
-        incr added
-        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $pin] \
-            -buffer_name hold_eco$added -net_name hold_eco_net$added
-        utl::info FLW 978 [format "hold %.1f ps at %s: buffer hold_eco%d" $slack $key $added]
+        set names {}
+        for {set stage 0} {$stage < $count} {incr stage} {
+            incr added
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $pin] \
+                -buffer_name hold_eco$added -net_name hold_eco_net$added
+            lappend names hold_eco$added
+        }
+        utl::info FLW 978 [format "hold %.1f ps at %s: buffer %s" $slack $key [join $names {, }]]
     }
     utl::info FLW 977 "$added hold buffers added on the routed block"
     if {$added > 0} {
