@@ -438,8 +438,7 @@ if {$step eq "repair"} {
 ################################################################################
 
 # A hold path that the threshold swaps leave under the release target of
-# +5 ps at the fast corner gets a BUFx2 in front of its endpoint, where the
-# endpoint keeps 20 ps over the setup target at the slow corner (R21:
+# +5 ps at the fast corner gets BUFx2 cells on its path, as below (R21:
 # u_sequencer.chain_high_q[1][203] to chain_high_q[1][199], +3.6 ps, between
 # two gate copies' leaves 48 ps apart at FF, with no SLVT cell on the path
 # and no capture tree buffer whose swap kept setup).  Only the new buffers
@@ -466,32 +465,52 @@ if {$step eq "hold_pad"} {
     set pins {}
     foreach end [find_timing_paths -path_delay min -scenes $fast -slack_max [expr {$::hold_target + $hold_spread}] \
                      -group_path_count 50 -endpoint_path_count 1 -sort_by_slack] {
-        lappend pins [list [get_full_name [[$end vertex] pin]] [sta::time_sta_ui [$end slack]]]
+        set candidates {}
+        # The path's pins run from the endpoint back to the launching clock pin.
+        foreach pin [[$end path] pins] {
+            if {[get_property $pin is_register_clock]} break
+            if {[get_property $pin direction] ne "input"} continue
+            if {[catch { sta::sta_to_db_pin $pin } iterm] || $iterm eq "NULL" || $iterm eq ""} continue
+            lappend candidates [get_full_name $pin]
+        }
+        lappend pins [list [get_full_name [[$end vertex] pin]] [sta::time_sta_ui [$end slack]] $candidates]
     }
     # The fillers go first, and the global router follows the edits.
     remove_fillers
     global_route -start_incremental
+
     # One BUFx2 gives about 10 ps at FF, so an endpoint further under gets
     # up to four in series (R36: u_ahb.error_second_q at -24.6 ps kept
-    # -15.9 ps with one).  Each buffer costs up to 20 ps of setup at SS.
+    # -15.9 ps with one).  They go in front of the input pin nearest the
+    # endpoint on the hold path that keeps 35 ps of setup over the target
+    # for each buffer.  In R38 a BUFx2 in front of an SRAM chip enable took
+    # 31.8 ps at SS from the scan_en path into the same pin, while the hold
+    # path came through the gate's other input.
     foreach entry $pins {
-        lassign $entry key slack
-        set pin [sta::find_pin $key]
-        set setup [get_property $pin slack_max]
+        lassign $entry key slack candidates
         set count [expr {min(4, max(1, int(ceil(($::hold_target + $hold_spread - $slack) / 10.0))))}]
-        while {$count > 0 && $setup < $::setup_target + 20.0 * $count} { incr count -1 }
-        if {$count == 0} {
-            utl::warn FLW 979 [format "hold %.1f ps at %s left: setup %.1f ps" $slack $key $setup]
+        set place ""
+        while {$count > 0 && $place eq ""} {
+            foreach candidate $candidates {
+                if {[get_property [sta::find_pin $candidate] slack_max] >= $::setup_target + 35.0 * $count} {
+                    set place $candidate
+                    break
+                }
+            }
+            if {$place eq ""} { incr count -1 }
+        }
+        if {$place eq ""} {
+            utl::warn FLW 979 [format "hold %.1f ps at %s left: no pin on its path with setup room" $slack $key]
             continue
         }
         set names {}
         for {set stage 0} {$stage < $count} {incr stage} {
             incr added
-            insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $pin] \
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list [sta::find_pin $place]] \
                 -buffer_name hold_eco$added -net_name hold_eco_net$added
             lappend names hold_eco$added
         }
-        utl::info FLW 978 [format "hold %.1f ps at %s: buffer %s" $slack $key [join $names {, }]]
+        utl::info FLW 978 [format "hold %.1f ps at %s: %s before %s" $slack $key [join $names {, }] $place]
     }
     utl::info FLW 977 "$added hold buffers added on the routed block"
     if {$added > 0} {
@@ -515,8 +534,9 @@ if {$step eq "hold_pad"} {
 # fast corner worse than it was and below its target.  A hold path under its
 # target at the fast corner has its SLVT cells swapped back to LVT where the
 # slow corner keeps 20 ps over the setup target through them.  A net over its slew limit has an LVT driver
-# swapped to SLVT.  Tree cells and clock gates are left alone.  The swaps
-# are written out; the vt_apply step puts them in a fresh session.
+# swapped to SLVT.  Clock gates are left alone, and tree buffers move only
+# as the launch, capture and reference steps below allow.  The swaps are
+# written out; the vt_apply step puts them in a fresh session.
 if {$step eq "vt"} {
     set ::vt_slew_limit 320.0
 
@@ -623,6 +643,71 @@ if {$step eq "vt"} {
         return $kept
     }
 
+    # Every buffer of a clock's tree, from its source port down; none where
+    # the tree has a clock gate.
+    proc clock_tree_buffers {clock} {
+        set block [ord::get_db_block]
+        set found {}
+        set todo {}
+        foreach source [get_property $clock sources] {
+            set bterm [$block findBTerm [get_full_name $source]]
+            if {$bterm eq "NULL"} { return {} }
+            lappend todo [$bterm getNet]
+        }
+        while {[llength $todo]} {
+            set net [lindex $todo 0]
+            set todo [lrange $todo 1 end]
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match ICG* $master]} { return {} }
+                if {![string match BUF* $master]} continue
+                lappend found $inst
+                lappend todo [[$inst findITerm Y] getNet]
+            }
+        }
+        return $found
+    }
+
+    # A path from an input port counts from its budget's reference register.
+    # Where that clock's tree has no gate, all of its LVT buffers go to SLVT
+    # together, so that the reference and every register of the clock move
+    # alike, kept only where the path's slack rises and the worst setup at
+    # the slow corner and the worst hold at the fast corner get no worse.
+    # On R38's block, fabric_clk's 34 tree buffers in SLVT took every
+    # scan_en path 30 ps earlier (a scan enable from +44.3 to +74.1 ps) and
+    # moved the worst fabric_clk hold at FF by +0.4 ps.
+    proc reference_tree {end key} {
+        set slow [lindex [sta::scenes] 0]
+        set fast [lindex [sta::scenes] end]
+        if {[sta::sta_to_db_pin [get_property $end startpoint]] ne "NULL"} { return 0 }
+        set clock [get_property $end startpoint_clock]
+        if {$clock eq "" || $clock eq "NULL"} { return 0 }
+        set endpoint [sta::find_pin $key]
+        set slack_before [get_property $endpoint slack_max]
+        set worst_before [sta::worst_slack -max -corner $slow]
+        set hold_before [sta::worst_slack -min -corner $fast]
+        set done {}
+        foreach buffer [clock_tree_buffers $clock] {
+            set master [twin $buffer L SL]
+            if {$master eq "NULL"} continue
+            lappend done [list $buffer [$buffer getMaster]]
+            $buffer swapMaster $master
+        }
+        if {![llength $done]} { return 0 }
+        set slack_now [get_property $endpoint slack_max]
+        set worst_now [sta::worst_slack -max -corner $slow]
+        set hold_now [sta::worst_slack -min -corner $fast]
+        if {$slack_now > $slack_before + 0.5 && $worst_now >= $worst_before - 0.05 &&
+            ($hold_now >= $::hold_target || $hold_now >= $hold_before)} {
+            record $done
+            return [llength $done]
+        }
+        undo $done
+        return 0
+    }
+
     # The capture's own tree buffers, below the branch that it shares with
     # the launch, to SLVT one at a time from the leaf up, each kept only
     # where it raises the hold path's slack at the fast corner, lowers no
@@ -687,6 +772,13 @@ if {$step eq "vt"} {
             if {$kept > 0} {
                 utl::info FLW 995 [format "vt: setup %.1f ps at %s, %d launch tree buffers to SLVT, now %.1f ps" \
                                        $slack $key $kept [get_property [sta::find_pin $key] slack_max]]
+                continue
+            }
+            set kept [reference_tree $end $key]
+            if {$kept > 0} {
+                utl::info FLW 995 [format "vt: setup %.1f ps at %s, %d tree buffers of its reference clock to SLVT, now %.1f ps" \
+                                       $slack $key $kept [get_property [sta::find_pin $key] slack_max]]
+                dict unset tried $key
                 continue
             }
             utl::info FLW 994 [format "vt: setup %.1f ps at %s, no LVT cell on its path or launch branch" $slack $key]
