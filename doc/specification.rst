@@ -588,7 +588,8 @@ copy edge.
 Each clock has one tree from its pin on the south edge (``core_clk`` at
 x = 101.2 um, ``fabric_clk`` at x = 100.5 um), built in the tree stage by
 the project's own script from LVT buffers and from copies of the design's
-clock gates. The flow's tree builder is not used. Every
+clock gates. The ECO stage can move every buffer of ``fabric_clk``'s tree
+to SLVT (section 9.4, last paragraph). The flow's tree builder is not used. Every
 sink of a clock sits the same number of cells below its pin, but for the
 delay buffers of early leaves (below). The table
 gives the levels from the pin down.
@@ -667,8 +668,9 @@ that the routed tree keeps the 60 ps limit at TT. The DC clock gates need
 the branch level's sizes, and a leaf gate copy stops at ICGx5 (in R27 the
 balance took the lane gate copies to ICGx8DC, whose 92.9 ps of test-enable
 setup left the worst setup paths at +36.3 ps). Sizing cannot slow a lightly loaded driver below the
-smallest size of its level, so a leaf still more than 20 ps before the
-mean of the leaves after the balance gets a BUFx2 in series at its input
+smallest size of its level, so a leaf of either clock still more than
+20 ps before the mean of its clock's leaves after the balance gets a BUFx2
+in series at its input
 (``clkbuf_pad_<n>``), one a round, until none is. In R27, without this
 step, leaves of one to six sinks below lightly loaded engine gate copies
 stayed up to 66 ps before that mean and set the skew at SS (92.1 ps).
@@ -681,8 +683,13 @@ four loads, so its registers are reached in about 290 to 320 ps. The spread come
 about 10 ps at the trunk, 20 ps at the branches and 20 ps at the leaves
 after the balance, and the estimate of the built tree gives 268 to 324 ps
 at the registers (56 ps of skew). ``fabric_clk``'s trunk is one node that
-drives all of its six to eight branches, with no span: every ``scan_en``
-path counts from 300 ps after ``fabric_clk``'s mean arrival (section 10).
+drives its six to eight branches, with no span: every ``scan_en`` path
+counts from 300 ps after ``fabric_clk``'s mean arrival (section 10). A
+branch nearer the clock pin than that node (the AHB error registers, which
+drive ports beside the pin, can form one) gets a trunk node of its own on
+the root, and the trunk node moves to the centroid of the other branches,
+so that no wire runs from the trunk back to the pin. The leaf pad then
+delays that branch toward the mean.
 With the 50 um span its trunk took three levels and a mean arrival of
 253.4 ps at SS on estimated wires (R19), with four branches a node two
 levels and 216.9 ps (R20), and with seven branches, two levels and
@@ -718,8 +725,14 @@ way, up to two a pin, where the pin keeps 60 ps of setup: in R19 an SRAM
 address read +10.0 ps of hold at FF at global route and +2.5 ps after
 routing, the worst hold of the block. The ECO stage's threshold swaps
 aim at the release targets of +45.5 ps of setup at SS and +5 ps of hold
-at FF. A hold path that the swaps leave under +9.0 ps, with 65.5 ps of
-setup, gets a BUFx2 before its endpoint (R21: one hop between two gate
+at FF. A setup path from an input port whose data path is already SLVT
+counts from the clock arrival at its budget's reference register, so every
+buffer of that clock's tree goes to SLVT at once where the tree has no gate
+(``fabric_clk`` for the ``scan_en`` paths), kept only if the path gains and
+no worst slack gets worse. A hold path that the swaps leave under +9.0 ps
+gets BUFx2 cells in series, one for every 10 ps under +9.0 ps and up to
+four, in front of the input pin nearest its endpoint on the path that keeps
+35 ps of setup over +45.5 ps for each buffer (R21: one hop between two gate
 copies' leaves 48 ps apart at FF). The 4.0 ps above the target covers the
 largest gap seen between the step's own extraction and sign-off at FF:
 R21's new route after that step moved hold at FF by up to 3.5 ps on an
