@@ -13,7 +13,7 @@ Each run is listed with the furthest stage it reached. Timing is at the slow
 corner (SS, 0.63 V, 100 C) with 5% OCV and 27 ps of setup uncertainty, ideal
 clocks before the clock tree; hold is at the fast corner. Overflow is from
 the global-route estimate. R08's, R11's, R13's, R14's, R15's, R16's, R18's, R19's, R21's, R22's, R27's, R30's, R32's and R35's figures are sign-off's, on the extracted
-layout; R12's are the ECO stage's first extraction; R28's, R31's and R33's are the ECO step's own extraction; R09's are the ECO stage's own extraction, read back for each
+layout; R12's are the ECO stage's first extraction; R28's, R31's and R33's are the ECO step's own extraction, and R36's, R37's and R38's the ECO stage's own extraction at its end; R09's are the ECO stage's own extraction, read back for each
 corner, and R10's are from before the tree step's repair, where it was
 stopped; R17's and R20's are the tree or global-route stage's own, on estimated wires. DRC counts the errors that sign-off judges. Cells count standard cells without
 taps or fill.
@@ -56,6 +56,9 @@ R32    4418399      sign-off (open)  +34.8 ps     0 ps        +8.5 ps     0     
 R33    see record   ECO trial        +28.6 ps     n/a         +8.6 ps     n/a       n/a    109 resized, 134 nets rerouted
 R34    ff49c6e      ECO (failed)     +35.5 ps     n/a         +9.0 ps     n/a       25     on R32's routed database
 R35    7e0b14d      sign-off (PASS)  +57.3 ps     0 ps        +9.0 ps     0         0      45,329 cells placed
+R36    594e2da      finish (open)    +29.4 ps     0 ps        -15.9 ps    0         n/a    46 hold buffers
+R37    see record   ECO trial        +29.4 ps     0 ps        +5.1 ps     n/a       n/a    52 hold buffers, 95 nets rerouted
+R38    f37e458      finish (open)    +40.8 ps     0 ps        +7.5 ps     0         n/a    50 hold buffers
 =====  ===========  ===============  ===========  ==========  ==========  ========  =====  =================
 
 2. Records
@@ -93,6 +96,9 @@ R35    7e0b14d      sign-off (PASS)  +57.3 ps     0 ps        +9.0 ps     0     
 * ``R33.rst`` : one ECO repair round on R32's databases
 * ``R34.rst`` : release 1.2 rebuilt from R32's routed database
 * ``R35.rst`` : release 1.2 build with the scan-enable tree built by place
+* ``R36.rst`` : first layout of the ENABLE and KEXP change
+* ``R37.rst`` : ECO trial of the hold step with buffers in series
+* ``R38.rst`` : layout of the ENABLE and KEXP change with the near-branch trunk node
 * ``VIEWS.rst`` : hand-off views of R11 and their read-back
 
 3. Recorded figures
