@@ -12,7 +12,7 @@ Montuno-GCE runs
 Each run is listed with the furthest stage it reached. Timing is at the slow
 corner (SS, 0.63 V, 100 C) with 5% OCV and 27 ps of setup uncertainty, ideal
 clocks before the clock tree; hold is at the fast corner. Overflow is from
-the global-route estimate. R08's, R11's, R13's, R14's, R15's, R16's, R18's, R19's, R21's, R22's, R27's, R30's, R32's and R35's figures are sign-off's, on the extracted
+the global-route estimate. R08's, R11's, R13's, R14's, R15's, R16's, R18's, R19's, R21's, R22's, R27's, R30's, R32's, R35's and R39's figures are sign-off's, on the extracted
 layout; R12's are the ECO stage's first extraction; R28's, R31's and R33's are the ECO step's own extraction, and R36's, R37's and R38's the ECO stage's own extraction at its end; R09's are the ECO stage's own extraction, read back for each
 corner, and R10's are from before the tree step's repair, where it was
 stopped; R17's and R20's are the tree or global-route stage's own, on estimated wires. DRC counts the errors that sign-off judges. Cells count standard cells without
@@ -59,6 +59,7 @@ R35    7e0b14d      sign-off (PASS)  +57.3 ps     0 ps        +9.0 ps     0     
 R36    594e2da      finish (open)    +29.4 ps     0 ps        -15.9 ps    0         n/a    46 hold buffers
 R37    see record   ECO trial        +29.4 ps     0 ps        +5.1 ps     n/a       n/a    52 hold buffers, 95 nets rerouted
 R38    f37e458      finish (open)    +40.8 ps     0 ps        +7.5 ps     0         n/a    50 hold buffers
+R39    ebc9d09      sign-off (PASS)  +51.1 ps     0 ps        +7.7 ps     0         0      45,579 cells placed
 =====  ===========  ===============  ===========  ==========  ==========  ========  =====  =================
 
 2. Records
@@ -99,6 +100,7 @@ R38    f37e458      finish (open)    +40.8 ps     0 ps        +7.5 ps     0     
 * ``R36.rst`` : first layout of the ENABLE and KEXP change
 * ``R37.rst`` : ECO trial of the hold step with buffers in series
 * ``R38.rst`` : layout of the ENABLE and KEXP change with the near-branch trunk node
+* ``R39.rst`` : release 1.3, the ENABLE and KEXP change laid out and signed off
 * ``VIEWS.rst`` : hand-off views of R11 and their read-back
 
 3. Recorded figures
@@ -107,8 +109,9 @@ R38    f37e458      finish (open)    +40.8 ps     0 ps        +7.5 ps     0     
 ``signoff.csv`` holds the main figures of the last whole sign-off run of
 each configuration. It is written by ``signoff run --record`` and not
 edited. The rows of ``montuno_gce`` were written by the whole sign-off run
-of R35 at commit 7e0b14d (``make signoff SIGNOFF_FLAGS=--record`` in a clean
+of R39 at commit ebc9d09 (``make signoff SIGNOFF_FLAGS=--record`` in a clean
 clone), and the sign-off check ``record`` compares later runs with them.
-R22 was compared with the rows that R21 had written.
+R22 was compared with the rows that R21 had written, and R39's release run
+with its own.
 The rows of ``montuno_gce-eco`` are from the clock ECO's first whole run in
 R16 (release 1.0.1), whose configuration later releases no longer carry.

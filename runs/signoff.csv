@@ -2,19 +2,19 @@ name,figure,value
 montuno_gce,bench_stream_end_ns,61970
 montuno_gce,bench_stream_start_ns,8700
 montuno_gce,bench_tile_cycles,9760
-montuno_gce,cell_area_um2,6999.97
+montuno_gce,cell_area_um2,7033.19
 montuno_gce,core_area_um2,39497.1
 montuno_gce,die_area_um2,41234.6
-montuno_gce,excepted_endpoints,17874
+montuno_gce,excepted_endpoints,17882
 montuno_gce,exceptions,23
-montuno_gce,hold_slack_ns,0.009038
+montuno_gce,hold_slack_ns,0.007733
 montuno_gce,max_delays_ns,0.909
 montuno_gce,period_ns,0.909
-montuno_gce,power_mw,99.1601
-montuno_gce,setup_slack_ns,0.057295
-montuno_gce,synth_cells,41470
-montuno_gce,timed_endpoints,45474
-montuno_gce,wire_length_um,453777
+montuno_gce,power_mw,99.1176
+montuno_gce,setup_slack_ns,0.051132
+montuno_gce,synth_cells,41799
+montuno_gce,timed_endpoints,45492
+montuno_gce,wire_length_um,457164
 montuno_gce-eco,bench_stream_end_ns,61970
 montuno_gce-eco,bench_stream_start_ns,8700
 montuno_gce-eco,bench_tile_cycles,9760
