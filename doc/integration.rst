@@ -11,41 +11,42 @@ Montuno-GCE integration notes
 
 Montuno-GCE is one flat hard block for the chip's seven-metal ASAP7 stack. It
 uses M1 to M7 for signals and supplies and has no shape on M8, M9, V7 or V8.
-The delivered database is that of release 1.2, run R35, built from an empty
-build folder. Its stages up to the ECO stage ran at commits d805f27 and
-cfcf1f8, whose stage inputs are the same, and the finishing stages,
-sign-off and the project's own checks ran at commit 7e0b14d.
-Release 1.2 keeps the RTL, outline, pins, keep-out, macro placement, supply
-pins and clock-tree plan of release 1.1 (run R21), which kept those of
-release 1.0.1 (run R16). It adds 42 islands of spare cells for metal-only
-changes (section 9). The islands are placed after global placement, which is
-therefore that of release 1.1, and the legalizer moved the cells under
-them. The clock trees were built again by the project's tree script as the
-Montuno-GCE design specification describes (section 9.4), now
-with the ``fabric_clk`` trunk as one node over all of its branches. The
-scan-enable tree is built by place from the port, with repeaters
-(Montuno-GCE design specification, section 10). The ten
-SRAM clock pins are leaves of the ``core_clk`` tree, and no clock ECO is
-made. The ECO stage's hold step buffers the hold endpoints under +9.0 ps at
-FF, 4.0 ps above the +5 ps target, and routes again only the nets that it
-changes. R35 was built with this threshold.
+The delivered database is that of release 1.3, run R39, built from an empty
+build folder at commit ebc9d09, at which every stage, sign-off and the
+project's own checks ran. Its RTL is that of commit 594e2da, and its
+hand-off constraints are the self-contained SDC files of commit 214ad82.
+Release 1.3 keeps the outline, pins, keep-out, macro placement and supply
+pins that releases 1.0.1 to 1.2 (runs R16, R21 and R35) share, and the
+spare-cell islands of release 1.2. The 42 islands of spare cells for
+metal-only changes (section 9) are placed after global placement, and the
+legalizer moves the cells under them. The clock trees are built by the
+project's tree script as the Montuno-GCE design specification describes
+(section 9.4). A ``fabric_clk`` branch near the clock pin has a trunk node
+of its own, and the early leaves of both clocks are padded with delay
+buffers. The scan-enable tree is built by place from the port, with
+repeaters (Montuno-GCE design specification, section 10). The ten SRAM
+clock pins are leaves of the ``core_clk`` tree. The ECO stage moves no
+clock pin, and its only change to a tree is the swap of the ``fabric_clk``
+tree buffers to SLVT (section 4.1). The ECO stage's hold step buffers the
+hold endpoints under +9.0 ps at FF, 4.0 ps above the +5 ps target. Each
+endpoint gets one to four ``BUFx2`` in series in front of the pin nearest
+to it on the hold path that has the setup room, and only the nets that the
+step changes are routed again. R39 was built with this threshold.
 
-The ECO stage of R35 applied 0 threshold-voltage swaps, added 15
-hold buffers and routed their 30 nets again, and sign-off's frozen check of
-its output against the routed database that it started from passed 6 of 6
-items. Sign-off of R35 gave SIGNOFF PASS and meets every release goal,
-among them setup at SS (+57.3 ps against +45.5 ps), and section 10 gives
-its figures. Each figure names the run that measured it. The block, IR,
-clock and sign-off figures are R35's. The view and read-back figures,
-the port margins taken from the read-back, the tap and fill counts and
-the spare-cell island figures are still those of run R32, and are marked
-with that run. The pin,
-keep-out and grid figures that were measured on run R11 still hold and are
-marked with that run. Figures that rest on the SRAM's typical-only model are
-estimates and are marked as such (section 10).
+The ECO stage of R39 applied 38 threshold-voltage swaps, 34 of them on the
+buffers of the ``fabric_clk`` tree, added 51 hold buffers and routed 94
+nets again. Sign-off's frozen check of its output against the routed
+database that it started from passed 6 of 6 items. Sign-off of R39 gave
+SIGNOFF PASS and meets every release goal, among them setup at SS (+51.1 ps
+against +45.5 ps), and section 10 gives its figures. Each figure names the
+run that measured it. The block, IR, clock, sign-off, view and read-back
+figures are R39's, as are the port margins, the tap and fill counts and the
+spare-cell figures. The pin, keep-out and grid figures that were measured
+on run R11 still hold and are marked with that run. Figures that rest on
+the SRAM's typical-only model are estimates and are marked as such
+(section 10).
 
-The outline and contents of the block are listed below (R35, but for the
-rows marked R32).
+The outline and contents of the block are listed below (R39).
 
 ====================  ==================================================================
 Item                  Value
@@ -53,17 +54,17 @@ Item                  Value
 Die                   212.112 x 194.400 um (41,235 um2), origin at the southwest corner
 Core                  207.792 x 190.080 um, 2.16 um inside the die on every side
 Macros                ten ``fakeram_256x128`` of 16.720 x 84.000 um
-Standard cells        45,329 placed (7,000.0 um2)
-Taps and fill (R32)   8,406 taps and 91,572 fill cells
-Utilization           53.9% of the core (cells, taps and macros)
-Spare cells (R32)     882 in 42 islands, 107.16 um2 (section 9)
+Standard cells        45,579 placed (7,033.2 um2)
+Taps and fill         8,406 taps and 91,805 fill cells
+Utilization           54.0% of the core (cells, taps and macros)
+Spare cells           882 in 42 islands, 107.16 um2 (section 9)
 Metal stack           M1 to M7, no shape above M7 in the GDS
 Keep-out              20 x 20 um at the northeast corner of the die
 Supplies              VDD and VSS, 0.7 V nominal
 ====================  ==================================================================
 
-The cell count, cell area and utilization are sign-off's (R35), and the taps
-and fill cells were counted on R32's finished database.
+The cell count, cell area and utilization are sign-off's (R39), and the taps
+and fill cells were counted on R39's finished database.
 
 Eight transpose-buffer macros stand in two columns on each side of the
 central logic spine, one macro of each column at the south edge of the core
@@ -82,18 +83,18 @@ monitor in it. With no metal above M7 on the chip, the monitor's signals and
 supply must reach it across the north or east edge of the keep-out, from
 outside the block. The block's M7 straps below the keep-out end at y
 169.3 um (VSS) and 169.7 um (VDD) in R11, and the grid is unchanged in R21.
-The abstract of R32 has no obstruction in the keep-out on any of its
-layers, as its read-back found (section 7). R35's views have not been read
-back.
+The abstract of R39 has no obstruction in the keep-out on any of its 11
+layers, as its read-back found (section 7).
 
 In the GDS of R11 and R21 the keep-out held, besides the die boundary, one
 rectangle of its size on GDS layer 26/0, which is not a layer of the kit's
 layer table (the platform's ``asap7.lyp``). The rectangle was the keep-out's
 placement blockage, which KLayout's DEF reader drew at stream-out on a layer
-that it numbered itself. Release 1.2 streams the GDS without placement
-blockages and regions, and the placement blockage stays in the database.
-The stack check of section 8, which fails on any layer outside the kit's
-table, passed on R35's finished GDS, which has no shape on layer 26/0.
+that it numbered itself. Releases 1.2 and 1.3 stream the GDS without
+placement blockages and regions, and the placement blockage stays in the
+database. The stack check of section 8, which fails on any layer outside
+the kit's table, passed on R39's finished GDS, which has no shape on layer
+26/0.
 
 2. Pins
 =======
@@ -104,9 +105,9 @@ the edge that the Montuno-GCE interface specification (section 2) assigns to
 it. The bits of a bus ascend along the edge, from south to north on the west
 and east edges and from west to east on the south edge. The north edge
 carries supply pins only (section 3). The pin figures of this section were
-measured on R11's database. Releases 1.1 and 1.2 keep the pins. The
-read-back of R32's abstract finds 109 pins on the south edge on M3 and 83 on
-each of the east and west edges on M4, and the pins of R32's abstract have
+measured on R11's database. Releases 1.1 to 1.3 keep the pins. The
+read-back of R39's abstract finds 109 pins on the south edge on M3 and 83 on
+each of the east and west edges on M4, and the pins of R39's abstract have
 the layers, widths, pitches and centres of the tables below.
 
 The pin geometry of each edge is given below (R11).
@@ -179,7 +180,7 @@ Ports                Pins  Pin centres, x (um)
 ``ahb_hrdata``       32    117.801 to 140.121
 ===================  ====  ===========================
 
-Every port has a buffer inside the block in R35, ``scan_in[6]`` and
+Every port has a buffer inside the block in R39, ``scan_in[6]`` and
 ``scan_in[7]`` included, as sign-off's electrical check found. The budgets
 of section 5 assume a ``BUFx2_ASAP7_75t_L`` driving
 each input, the clocks included, and 4 fF on each output.
@@ -200,9 +201,9 @@ The six straps of each net under the keep-out reach the south edge only.
 
 The supply pins are listed below (R11). Each pin is an M7 rectangle of 0.544
 x 1.0 um at the end of its strap, and x gives the west edges of the first and
-last pins. R35 has the same pins in its IR check, 66 of each net on the
-north edge and 72 on the south edge. R32 had them in its abstract and in
-its IR check, and its abstract has them at the positions of the table.
+last pins. R39 has the same pins in its abstract and in its IR check, 66 of
+each net on the north edge and 72 on the south edge, and its abstract has
+them at the positions of the table.
 
 ====  =====  ========  =======  ====  =======================  =======================
 Net   Layer  Width     Pitch    Pins  South edge, x (um)       North edge, x (um)
@@ -219,7 +220,7 @@ um east of each VSS strap.
 
 The block's own static drop must be at most 3% of 0.7 V (21 mV) on each net,
 with ideal supplies at its 138 pin shapes of the net. The sign-off ``ir``
-check of R35 gave the figures below at the workload's 99.2 mW (142 mA),
+check of R39 gave the figures below at the workload's 99.12 mW (142 mA),
 typical corner, of which 75.8 mW is counted in the ten SRAMs. They are
 estimates, because the SRAM has a typical-only model and its power is
 assumed.
@@ -227,19 +228,19 @@ assumed.
 =====  ===============  =============================================  ===============
 Net    Drop             Worst point                                    Left to 3%
 =====  ===============  =============================================  ===============
-VDD    2.40% (16.8 mV)  a register at (58.8, 124.5) um                 0.60% (4.2 mV)
-VSS    2.39% (16.7 mV)  a leaf clock buffer at (58.8, 124.2) um        0.61% (4.3 mV)
+VDD    2.36% (16.5 mV)  a ``NOR2x1`` gate at (59.0, 85.6) um           0.64% (4.5 mV)
+VSS    2.26% (15.8 mV)  an SRAM's clock buffer at (60.3, 85.3) um      0.74% (5.2 mV)
 =====  ===============  =============================================  ===============
 
-The project's own IR check of R35 counts the standard cells at the
-workload's toggles and each SRAM at 5 mW, 72.7 mW in all, also an estimate.
-It finds its worst points at the same place, with 2.38% on VDD and 2.37% on
+The project's own IR check of R39 counts the standard cells at the
+workload's toggles and each SRAM at 5 mW, 72.6 mW in all, also an estimate.
+It finds its worst points at the same place, with 2.33% on VDD and 2.23% on
 VSS.
 
 A drop in the chip grid at the strap ends adds to the block's own drop. If
-the chip holds the block to the same 3% in all, its grid may drop at most 4.2
-mV on each net at the pins (R35, estimate). The average current is about
-1.0 mA per pin shape.
+the chip holds the block to the same 3% in all, its grid may drop at most
+4.5 mV on VDD and 5.2 mV on VSS at the pins (R39, estimate). The average
+current is about 1.0 mA per pin shape.
 
 4. Clocks, resets and modes
 ===========================
@@ -250,53 +251,57 @@ mV on each net at the pins (R35, estimate). The average current is about
 The two clocks are asynchronous and have no common period. Each has one tree
 from its pin on the south edge, built from buffers (``BUFx2`` to ``BUFx24``)
 and copies of the design's clock gates by the project's tree script
-(Montuno-GCE design specification, section 9.4). In R35 the ``core_clk``
-sinks lie seven to nine cells below the clock pin (the ten SRAM clock pins
-and 7,774 registers seven, 188 registers eight and two registers nine, with
-17 delay buffers on 15 early leaves), and each ``fabric_clk`` sink lies
-four. The ``core_clk`` tree has 519 leaves, 119 branches and 369 clock-gate
-copies, and the ``fabric_clk`` tree 18 leaves and 6 branches. The clock
-trees take 5.36 mW of the workload's 99.2 mW at TT (R35, estimate).
+(Montuno-GCE design specification, section 9.4). In R39 the ``core_clk``
+sinks lie seven or eight cells below the clock pin (the ten SRAM clock pins
+and 7,876 registers seven and 91 registers eight, with 9 delay buffers on 9
+early leaves). The ``fabric_clk`` sinks lie four to nine cells below it
+(306 registers four, one five and two nine, with 6 delay buffers on 2 early
+leaves). The ``core_clk`` tree has 518 leaves, 121 branches and 370
+clock-gate copies, and the ``fabric_clk`` tree 18 leaves and 7 branches.
+The 34 buffers of the ``fabric_clk`` tree are SLVT cells, set by the ECO
+stage because the ``scan_en`` budget counts from that clock's reference
+register and the ``scan_en`` data paths are SLVT already. The clock trees
+take 5.23 mW of the workload's 99.12 mW at TT (R39, estimate).
 
 ==============  =========  ==========  ==============================================
 Clock           Period     Frequency   Sinks
 ==============  =========  ==========  ==============================================
-``core_clk``    0.909 ns   1,100 MHz   7,964 registers and the ten SRAM clock pins
+``core_clk``    0.909 ns   1,100 MHz   7,967 registers and the ten SRAM clock pins
 ``fabric_clk``  2.0 ns     500 MHz     309 registers (AHB slave, crossing sources)
 ==============  =========  ==========  ==============================================
 
 The port budgets of section 5 count from each clock's mean arrival at the
 block's registers, with the SRAM clock pins left out. The table gives that
-mean for R35 at each corner from sign-off's clock figure, on its own
+mean for R39 at each corner from sign-off's clock figure, on its own
 extraction, and the port register farthest from it from sign-off's clock
 check. The project's clock-tree check on the finished database gives the
-same means at SS, 293.1 ps and 208.1 ps.
+same means at SS, 272.1 ps and 192.1 ps.
 
 ==============  ======  ==========  ==================
 Clock           Corner  Mean        Port register
                                     farthest from mean
 ==============  ======  ==========  ==================
-``core_clk``    SS      293.1 ps    17.0 ps
-``core_clk``    TT      225.5 ps    14.7 ps
-``core_clk``    FF      186.8 ps    16.2 ps
-``fabric_clk``  SS      208.1 ps    42.5 ps
-``fabric_clk``  TT      166.0 ps    33.2 ps
-``fabric_clk``  FF      141.0 ps    27.9 ps
+``core_clk``    SS      272.1 ps    12.6 ps
+``core_clk``    TT      207.2 ps    9.2 ps
+``core_clk``    FF      170.3 ps    9.2 ps
+``fabric_clk``  SS      192.1 ps    35.8 ps
+``fabric_clk``  TT      160.1 ps    42.3 ps
+``fabric_clk``  FF      143.0 ps    46.4 ps
 ==============  ======  ==========  ==================
 
 Each SRAM clock pin is a leaf of its own on a branch of its class, and no
-clock ECO is made in release 1.1 or 1.2. At SS the ten SRAM clock pins are
-clocked at 292.3 to 319.4 ps, the latest 4.5 ps after the latest register
-(314.9 ps), and see at most 53.6 ps of transition (R35, clock-tree check).
-The 7,974 ``core_clk`` clock pins are clocked at 272.9 to 319.4 ps at SS,
-and their balanced skew of 46.5 ps meets the tree's goal of 80 ps. The
-latest is an SRAM clock pin (``u_kernel.u_store_int.u_ram/clk``). The
-``fabric_clk`` clock pins are clocked at 165.6 to 223.6 ps at SS. The
-register clock pins see at most 54.4 ps of transition at TT (sign-off),
-within the limit of 60 ps, which applies at TT, and 70.1 ps at SS
-(clock-tree check). The port registers must lie within 5% of the period of
-the mean (45.45 ps at ``core_clk``, 100 ps at ``fabric_clk``), and in R35
-none is over at any corner.
+clock pin is moved by the ECO stage in releases 1.1 to 1.3. At SS the ten
+SRAM clock pins are clocked at 267.2 to 309.4 ps, the latest 2.0 ps after
+the latest register (307.4 ps), and see at most 53.0 ps of transition
+(R39, clock-tree check). The 7,977 ``core_clk`` clock pins are clocked at
+249.0 to 309.4 ps at SS, and their balanced skew of 60.4 ps meets the
+tree's goal of 80 ps. The latest is an SRAM clock pin
+(``u_kernel.u_store_int.u_ram/clk``). The ``fabric_clk`` clock pins are
+clocked at 156.3 to 195.8 ps at SS. The register clock pins see at most
+49.8 ps of transition at TT (sign-off), within the limit of 60 ps, which
+applies at TT, and 66.0 ps at SS (clock-tree check). The port registers
+must lie within 5% of the period of the mean (45.45 ps at ``core_clk``,
+100 ps at ``fabric_clk``), and in R39 none is over at any corner.
 
 4.2 Resets
 ----------
@@ -326,8 +331,8 @@ Reset             Domain      Behaviour                                         
 ================  ==========  ===================================================  ================
 
 ``core_rst_n`` is bounded to one core period from its pin to the
-synchronizer's first stage and has no hold check (setup margin 862.5 ps at
-SS, R35). ``ahb_hresetn`` has the AHB budget of section 5.
+synchronizer's first stage and has no hold check (setup margin 863.8 ps at
+SS, R39). ``ahb_hresetn`` has the AHB budget of section 5.
 
 4.3 Power-up order
 ------------------
@@ -397,65 +402,64 @@ mode every data and scan port has a budget of 2.0 ns at the 10 ns clocks.
 5.2 Margins
 -----------
 
-All budgets are met in R35's sign-off, and in R32's sign-off and
-read-back. The worst setup path of R35 runs from ``scan_en`` to the scan
-enable of an engine flip-flop
-(``u_engine.u_commutator_c.lane1_line[0][6]``) with +57.3 ps at SS. The
-worst slack of each port group in the functional mode is given below. The
-figures of the data rows are R32's, from the read-back's flat timing of
-R32 with ideal data inputs (section 7), under the sign-off derates, SPEF
-and functional constraints. R35's views were read back (none optimistic),
-but their margins are not taken into this table. The
-``scan_en`` and ``core_rst_n`` rows are R35's sign-off, from each
-endpoint's worst path, since the flat timing gives one setup figure for
-``scan_en`` over both clocks. In R32 the flat timing, with no driving cell
-on the clock pins, read ``scan_en`` into core_clk 25.1 ps better at SS
-than sign-off.
+All budgets are met in R39's sign-off and read-back. The worst setup path
+of R39 runs from ``scan_en`` to the chip enable of a kernel store
+(``u_kernel.u_store_top.u_ram/ce_in``) with +51.1 ps at SS. The worst
+slack of each port group in the functional mode is given below. The
+figures of the data rows are R39's, from the read-back's flat timing of R39
+with ideal data inputs (section 7), under the sign-off derates, SPEF and
+functional constraints. The ``scan_en`` and ``core_rst_n`` rows are R39's
+sign-off, from each endpoint's worst path, since the flat timing gives one
+setup figure for ``scan_en`` over both clocks. The flat timing, with no
+driving cell on the clock pins, reads ``scan_en`` into core_clk 24.7 ps
+better at SS than sign-off.
 
 =========================  ========  ========  ========  =======  =======  =======
 Ports                      Setup     Setup     Setup     Hold     Hold     Hold
                            SS (ps)   TT (ps)   FF (ps)   SS (ps)  TT (ps)  FF (ps)
 =========================  ========  ========  ========  =======  =======  =======
-``tile_*`` inputs          93.57     202.51    256.77    68.31    37.65    16.23
-``tile_ready``             195.97    246.09    275.67    122.65   87.56    68.39
-``pot_*`` outputs          231.96    286.58    319.60    75.04    46.18    29.92
-``pot_ready``              74.16     188.98    248.11    60.66    40.32    28.32
-``ahb_*`` inputs           485.87    621.45    703.37    36.65    27.09    21.56
-``ahb_hresetn``            474.26    643.61    721.83    85.25    49.01    27.00
-``ahb_*`` outputs          358.78    567.28    677.75    102.12   75.10    58.85
-``scan_in[0:7]``           375.32    429.31    452.69    56.15    35.89    21.99
-``scan_out[0:7]``          331.05    394.55    433.69    115.92   75.44    53.66
-``scan_in[8]``             1,436.85  1,514.07  1,554.36  104.04   63.16    41.66
-``scan_out[8]``            1,444.07  1,502.97  1,537.90  185.13   135.00   105.17
-``scan_en``, fabric_clk    1,276.76  1,371.37  1,421.04  92.38    55.65    37.79
-``scan_en``, core_clk      57.30     163.69    216.59    .        .        .
-``core_rst_n``             862.49    875.95    883.36    .        .        .
+``tile_*`` inputs          106.95    207.13    259.79    41.56    19.75    10.53
+``tile_ready``             119.58    211.82    263.27    123.50   84.44    61.22
+``pot_*`` outputs          147.53    258.89    316.93    84.09    56.10    39.01
+``pot_ready``              84.33     209.33    281.42    90.04    58.67    39.66
+``ahb_*`` inputs           404.25    576.39    675.78    48.56    37.51    29.50
+``ahb_hresetn``            572.63    706.29    766.01    112.47   83.21    66.54
+``ahb_*`` outputs          351.94    552.58    666.43    84.04    39.78    13.79
+``scan_in[0:7]``           381.85    437.00    463.15    36.72    26.30    17.52
+``scan_out[0:7]``          331.74    386.13    419.24    120.28   78.43    54.28
+``scan_in[8]``             1,494.03  1,529.83  1,551.89  87.54    74.51    66.49
+``scan_out[8]``            1,457.63  1,517.38  1,552.40  175.76   124.53   94.34
+``scan_en``, fabric_clk    1,327.94  1,410.66  1,452.30  143.66   108.03   93.49
+``scan_en``, core_clk      51.13     154.99    210.80    .        .        .
+``core_rst_n``             863.83    877.92    884.35    .        .        .
 =========================  ========  ========  ========  =======  =======  =======
 
 Sign-off drives each input and clock pin through a ``BUFx2``, as section 2
-assumes. In R32, on the paths it records (each output and each endpoint's
-worst path), it gives the same output figures to 0.01 ps and input hold margins
-no smaller than those of the table, but for ``scan_in[0:7]`` at TT, where
-it gives 35.86 ps. Its input setup margins are 4.0 to 52.2
-ps smaller, the most at SS, where the ``ahb_*`` inputs have 433.69 ps and
-``pot_ready`` 60.65 ps.
+assumes. In R39, on the paths it records (each output and each endpoint's
+worst path), it gives the output figures of the flat timing to within
+0.2 ps and input hold margins no smaller than those of the table, but for
+``scan_in[0:7]`` and ``scan_in[8]`` at TT, where it gives 25.97 ps and
+74.46 ps. Its input setup margins are 3.9 to 48.6 ps smaller, the most at
+SS, where the ``ahb_*`` inputs have 355.70 ps and ``pot_ready`` 71.42 ps.
 
-The smallest hold margins at FF are those of the ``tile_*`` inputs, from
-16.23 ps (``tile_desc[30]``), then ``ahb_hwdata[2]`` (21.56 ps) and
-``scan_in[2]`` (21.99 ps), and the chip paths into these inputs must not be
-faster than the budget's minimum of 0. The
-``scan_en`` paths into core_clk at TT and FF end at SRAM chip enables in R35 and
-are estimates (section 10). The worst output setup paths of ``tile_ready``
-and ``pot_valid`` start at the reset synchronizer's output register.
+The smallest input hold margins at FF are those of the ``tile_*`` inputs,
+from 10.53 ps (``tile_valid``), then ``scan_in[2]`` (17.52 ps) and
+``ahb_hwdata[1]`` (29.50 ps), and the chip paths into these inputs must not
+be faster than the budget's minimum of 0. Among the outputs,
+``ahb_hreadyout`` has the smallest hold margin at FF (13.79 ps). The worst
+``scan_en`` paths into core_clk end at an SRAM chip enable at every corner
+in R39 and are estimates (section 10). The worst output setup paths of
+``tile_ready`` and ``pot_valid`` start at the reset synchronizer's output
+register.
 
 6. Test
 =======
 
 Full scan uses ASAP7 SDFH mux-D flip-flops, stitched by placement into nine
-chains, none crossing a clock domain. Every one of the 8,273 registers is on
-a chain. The chains below were traced on R35's finished database from each
+chains, none crossing a clock domain. Every one of the 8,276 registers is on
+a chain. The chains below were traced on R39's finished database from each
 ``scan_in`` through the scan input and QN output of every flip-flop to its
-``scan_out``. The scan-shift check of R35 then shifted a pattern through
+``scan_out``. The scan-shift check of R39 then shifted a pattern through
 each chain of the routed netlist in simulation and passed on all nine.
 
 =======  ============  ===========  =====================
@@ -463,33 +467,34 @@ Chain    Clock         Flip-flops   ``scan_out`` polarity
 =======  ============  ===========  =====================
 0        core_clk      995          inverted
 1        core_clk      996          not inverted
-2        core_clk      995          inverted
+2        core_clk      996          not inverted
 3        core_clk      996          not inverted
-4        core_clk      995          inverted
+4        core_clk      996          not inverted
 5        core_clk      996          not inverted
-6        core_clk      995          inverted
+6        core_clk      996          not inverted
 7        core_clk      996          not inverted
 8        fabric_clk    309          inverted
 =======  ============  ===========  =====================
 
 Each SDFH flip-flop shifts out on QN and so inverts, and the polarity at
-``scan_out`` follows from the chain length. ``scan_en`` reaches 8,642 pins
-in R35, the scan enables of the 8,273 flip-flops and the test enables of the
-369 clock-gate copies. The flip-flops' scan enables are driven through a
-buffer tree that place builds from the port, with repeaters, so that no net
-drives more than 20 scan-enable pins (868 buffers over 8,346 scan-enable
-pins in R35's placement stage; Montuno-GCE design specification,
-section 10). The gate copies' test enables have a tree of their own from
-the input buffer of ``scan_en`` (60 leaves and 10 branches in R35). Capture cycles, with
-``scan_en`` low, are timed by the functional constraints.
+``scan_out`` follows from the chain length. In R39 ``scan_en`` reaches the
+scan enables of the 8,276 flip-flops and the test enables of the 370
+clock-gate copies. The flip-flops' scan enables are driven through a buffer
+tree that place builds from the port, with repeaters, so that no net drives
+more than 20 scan-enable pins (Montuno-GCE design specification, section
+10). R39's placement stage built it with 867 buffers over 8,349
+scan-enable pins. The gate copies' test enables have a tree of their own
+from the input buffer of ``scan_en`` (68 leaves and 12 branches in R39).
+Capture cycles, with ``scan_en`` low, are timed by the functional
+constraints.
 
 The flip-flops within each chain are ordered by clock leaf once the tree is
-built. Chain membership, ports, lengths and polarities are as listed, and
-only the order of the bits within a chain differs between releases, because
-the leaves are built again. Scan patterns are therefore generated from the
-netlist of the delivered database. The spare flip-flops of section 9 are on
-no chain. Scan hops between leaves are repaired for hold, and 324 of
-R35's 1,080 hold buffers serve scan inputs alone (hold-buffer check).
+built. Chain membership, ports, lengths and polarities are as listed. The
+order of the bits within a chain follows the leaves, which every layout
+builds again, so scan patterns are generated from the netlist of the
+delivered database. The spare flip-flops of section 9 are on
+no chain. Scan hops between leaves are repaired for hold, and 334 of
+R39's 1,194 hold buffers serve scan inputs alone (hold-buffer check).
 
 7. Hand-off views
 =================
@@ -529,9 +534,11 @@ given as a delay from the clock port and moved by the reference register's
 arrival at that corner (late for ``-max``, early for ``-min``), and with
 propagated clocks. ``make views-check`` reads each file in a session without
 the helper and fails unless every port keeps the setup and hold slack that
-the project's constraints give it, within 0.05 ps. R32's clock files give a mean
-``core_clk`` arrival of 265.7 ps at SS, 204.3 ps at TT and 169.8 ps at FF,
-and 212.4, 172.2 and 148.5 ps for ``fabric_clk``. These are smaller than
+the project's constraints give it, within 0.05 ps. In R39 it read the six
+files and found 543 port figures of each functional file and 511 of each
+shift file within that margin. R39's clock files give a mean ``core_clk``
+arrival of 259.6 ps at SS, 198.5 ps at TT and 164.1 ps at FF, and 180.7,
+152.1 and 137.2 ps for ``fabric_clk``. These are smaller than
 the sign-off figures of section 4.1, since the views have no driving cell
 on the clock pins.
 
@@ -547,18 +554,20 @@ The read-back (``make views-check``) times the block in a wrapper with each
 model under the port budgets of the functional constraints and compares it
 port by port with the block timed flat at SS, TT and FF. It fails where a
 model is more than 2 ps optimistic at any port. The table gives the worst
-pessimism of R32's views (model slack less flat slack, in ps), the worse of
+pessimism of R39's views (model slack less flat slack, in ps), the worse of
 ideal and driven inputs. No port of any model is optimistic.
 
 ======  ===========  ==========  ============  ===========
 Corner  Input setup  Input hold  Output setup  Output hold
 ======  ===========  ==========  ============  ===========
-SS      17.93        17.59       1.00          1.00
-TT      12.45        15.57       1.00          1.00
-FF      10.07        16.38       1.00          1.00
+SS      14.01        14.72       1.01          1.00
+TT      10.75        13.17       1.00          1.00
+FF      8.61         13.95       1.00          1.00
 ======  ===========  ==========  ============  ===========
 
-Each input figure of the table is that of ``ahb_hwdata[3]``.
+The input setup figures are those of ``ahb_hwdata[3]`` at SS and
+``ahb_hwdata[6]`` at TT and FF, with driven inputs. The input hold figures
+are those of ``ahb_hwdata[3]``, with ideal inputs.
 
 The fit is made at the constraints' 4 fF output load and for inputs driven
 by a ``BUFx2`` or ideal. Each port is compared by its worst path only. The
@@ -566,7 +575,7 @@ by a ``BUFx2`` or ideal. Each port is compared by its worst path only. The
 against ``core_clk``, whereas the block's constraints bound them by a
 maximum delay with no hold check. In R16's views the ``core_rst_n`` setup
 arc was about 420 ps pessimistic under a plain input delay, and that figure
-was not measured again for R21, R27 or R32.
+was not measured again for R21, R27, R32 or R39.
 
 8. Metal stack
 ==============
@@ -611,7 +620,7 @@ the other views are written.
 The block carries 882 spare cells in 42 islands, from which a fault found
 after tape-out can be mended by a change of the metal and via layers alone.
 They are described in the Montuno-GCE design specification, section 12
-(Spare cells and metal-only changes). No spare is in use in release 1.2.
+(Spare cells and metal-only changes). No spare is in use in release 1.3.
 
 9.1 Islands
 -----------
@@ -619,10 +628,11 @@ They are described in the Montuno-GCE design specification, section 12
 The core is divided into 7 columns and 6 rows of equal cells, 29.7 x 31.7 um
 each, and an island stands on the free rows nearest the centre of each
 cell. An island whose target falls on an SRAM moves into the channel beside
-it. In R32 every island lies within 12.0 um of its target, and on the finished
-database every logic cell has each kind within 34.91 um. Each island is 21
-LVT cells in two stacked rows of 4.644 and 4.806 um, and the 42 islands
-cover 107.16 um2, 1.56% of the standard-cell area of R32's finished database.
+it. In R39 every island lies within 12.0 um of its target, and on the
+finished database every logic cell has each kind within 34.86 um. Each
+island is 21 LVT cells in two stacked rows of 4.644 and 4.806 um, and the
+42 islands cover 107.16 um2, 1.55% of the standard-cell area of R39's
+finished database.
 
 Each island holds the cells below. The multiplexer is an ``AO22x1`` with one
 of the island's inverters on its select, and the clock gate gives a spare
@@ -704,35 +714,36 @@ The ``fakeram_256x128`` macro has one Liberty view, at the typical corner
 delay. The following figures therefore rest on that model and are estimates:
 
 * the timing of every path that meets an SRAM, at every corner, and the
-  SRAM arcs of the timing models, among them R35's worst setup paths at TT
-  and FF (``scan_en`` into SRAM chip enables)
-* the power of 99.2 mW (R35), of which 75.8 mW is counted in the ten
+  SRAM arcs of the timing models, among them R39's worst setup paths at SS,
+  TT and FF (``scan_en`` into an SRAM chip enable) and its worst hold path
+  at FF (into an SRAM address input)
+* the power of 99.12 mW (R39), of which 75.8 mW is counted in the ten
   SRAMs, and the IR drop of section 3.2
 
 The SRAM has no layout in the block's GDS, and the sign-off's DRC and LVS
 take it as its LEF pins.
 
-Sign-off of R35 does not cover the following:
+Sign-off of R39 does not cover the following:
 
 * DRC. The kit's deck ran 258 rules on 88 of the die's 440 windows and found
-  no marker in the rules it judges. The 50,601 markers in 16 rules that
+  no marker in the rules it judges. The 51,376 markers in 16 rules that
   stock blocks break too are not judged. The other windows were not run.
 * LVS. ASAP7 has no LVS deck. The GDS's metal and vias were traced to the
   cells' pins, and no device was extracted.
 
-Sign-off of the delivered database, R35, ran in its clean clone on the
+Sign-off of the delivered database, R39, ran in its clean clone on the
 finished database and gave SIGNOFF PASS, with 28 checks passed and none
-failed; the frozen, antenna, rebuilt, levels, faults and record checks do
+failed. The frozen, antenna, rebuilt, levels, faults and record checks do
 not apply to it. Every release goal is met: functional setup at SS is
-+57.3 ps against the target of +45.5 ps, on the path from ``scan_en`` to
-the scan enable of an engine flip-flop
-(``u_engine.u_commutator_c.lane1_line[0][6]``), hold is +9.04 ps at FF
-against +5 ps, the clock network draws 5.36 mW against at most 6.214 mW,
-and sign-off's clock skew is 58.0 ps against at most 80 ps. Functional
-setup is +57.3 ps at SS, +163.7 ps at TT and +216.6 ps at FF, shift setup
-+582.6 ps at SS, and hold +15.8, +12.6 and +9.04 ps at SS, TT and FF in
-both modes. The clock network draws 5.36 mW of 99.2 mW at the workload
-(estimate). Routing has no open, short or violation on 45,960 signal nets.
++51.1 ps against the target of +45.5 ps, on the path from ``scan_en`` to
+the chip enable of a kernel store (``u_kernel.u_store_top.u_ram/ce_in``),
+hold is +7.73 ps at FF against +5 ps, the clock network draws 5.23 mW
+against at most 6.214 mW, and sign-off's clock skew is 58.5 ps against at
+most 80 ps. Functional setup is +51.1 ps at SS, +155.0 ps at TT and
++210.8 ps at FF, shift setup +577.7 ps at SS, and hold +23.9, +15.0 and
++7.73 ps at SS, TT and FF in both modes. The clock network draws 5.23 mW
+of 99.12 mW at the workload (estimate). Routing has no open, short or
+violation on 46,210 signal nets.
 Release 1.1 (R21, commit fa6787d) passed sign-off with setup +49.7 ps at
 SS, hold +5.0 ps at FF and a skew of 76.1 ps. What the sign-off does not
 cover is listed above.

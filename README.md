@@ -80,7 +80,7 @@ against R39, with the check that measures it.
 | Port-register skew, fabric_clk | within 5% of the period (100 ps) of the mean arrival | 35.8 ps at SS (46.4 ps at FF) | sign-off `clocks` |
 | Clock-pin slew | at most 60 ps at TT; SRAM clock pins at most 60 ps | 49.8 ps at the register clock pins (TT); SRAM clock pins at most 53.0 / 35.7 / 26.7 ps at SS / TT / FF | sign-off `clocks`, `make clock-tree` |
 | core_clk insertion at SS | at most 380 ps | 249 to 307 ps (clock pins at most 309.4 ps) | `make clock-tree` |
-| core_clk skew, balanced sinks | at most 80 ps | 58 ps at SS (sign-off's `clock_skew_ns`, 58.5 ps, against the goal of 80 ps), 46 ps at TT, 41 ps at FF | `make clock-tree`, sign-off `goals` |
+| core_clk skew, balanced sinks | at most 80 ps | 60.4 ps at SS (sign-off's `clock_skew_ns`, 58.5 ps, against the goal of 80 ps); register skew 58, 46 and 41 ps at SS, TT and FF | `make clock-tree`, sign-off `goals` |
 | Clock power | at most 6.214 mW | 5.23 mW of 99.12 mW at the workload | sign-off `power`, `goals` |
 | Hold buffers | at most 1,600 | 1,194 (scan 334, functional 590, both 33, SRAM 236, port 1) | `make hold-buffers` |
 | Static IR drop | at most 3% | 2.36% (sign-off); 2.33% on VDD and 2.23% on VSS by `make ir-report` | sign-off `ir`, `make ir-report` |
