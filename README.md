@@ -99,6 +99,10 @@ against R39, with the check that measures it.
 Sign-off figures are from `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`
 in the clone of R39, which wrote `runs/signoff.csv`; the own checks from
 the same run.
+The SRAM macro has a typical-only timing and power model, so R39's worst
+setup paths (`scan_en` into a kernel store's chip enable), its worst hold
+path at FF (into a kernel store's address), the power and the IR drop are
+estimates (integration notes, section 10).
 
 ## Status
 
