@@ -162,9 +162,10 @@ Open:
   and LVS is by trace, with no device extraction. Four lanes are not built.
 - The scan-enable tree built by place adds about 4 minutes to the
   placement stage, and its two log messages reuse the numbers FLW-0943
-  and FLW-0944 of other scripts. CI passed in about 16 minutes on four
-  cores at commit 60afc75, beside one build at eight threads; it had taken
-  33 minutes at commit 294bacf on a machine that also ran two builds.
+  and FLW-0944 of other scripts. CI passed in 11.7 minutes on four cores
+  at commit 5003831 on an idle machine, and in about 16 minutes at commit
+  60afc75 beside one build at eight threads. It took 33 minutes at commit
+  294bacf on a machine that also ran two builds.
 
 RTL freeze: declared at commit ec51a2f (the tile input's registered port
 stage). The last RTL change is commit 594e2da (tile framing at the fall of
