@@ -151,7 +151,7 @@ def main():
 
 
 # ============================================================================
-# Outside the stated conditions
+# Outside the measured classes
 # ============================================================================
 def checkerboard():
     z, y, x = np.meshgrid(np.arange(16), np.arange(16), np.arange(16), indexing="ij")
@@ -164,6 +164,24 @@ def alternating_line():
     return tile
 
 
+def uniform_with_point(base, point):
+    """base at every point, point at (8, 8, 8)."""
+    tile = np.full((16, 16, 16), base, dtype=np.int64)
+    tile[8, 8, 8] = point
+    return tile
+
+
+# (charge everywhere, charge at (8, 8, 8)) of the uniform tiles
+UNIFORM_POINT = ((200000, -8388607), (100000, -4000000), (1000000, -8388607), (2000000, -1000000))
+
+NYQUIST_ENTRY = 30000
+
+
+def worst_swept(charges, octant):
+    """Largest error / largest circular value over the KEXP sweep of measure()."""
+    return max((error / full for _, error, _, full in measure(charges, octant) if full > 0), default=0.0)
+
+
 def error_ratio(charges, octant, kexp, top):
     potentials, _ = model.convolve_tile(charges, octant, kexp, 0, top)
     ref = model.reference(charges, octant, kexp, 0, top)
@@ -172,10 +190,12 @@ def error_ratio(charges, octant, kexp, top):
 
 
 def outside():
-    """Worst error / largest circular value for octants loaded small and for
-    tiles whose strongest content the kernel suppresses, both polarities."""
+    """Worst error / largest circular value for octants loaded small, for
+    tiles whose strongest content the kernel suppresses, and for tiles whose
+    strongest content the kernel passes beside strong isolated charges; both
+    polarities."""
     kernels = (("intermediate", model.msm_kernel()), ("top", model.gaussian_kernel()))
-    print("case                                         kernel        octant max  err/circular_peak")
+    print("case                                                 kernel        octant max  err/circular_peak")
     for name, kernel in kernels:
         spectrum = np.real(np.fft.fftn(kernel))[:model.OCTANT, :model.OCTANT, :model.OCTANT]
         for largest in (16384, 8191, 4095):
@@ -187,7 +207,7 @@ def outside():
                     for _, error, _, full in measure(make(rng), octant):
                         if full > 0:
                             worst = max(worst, error / full)
-            print("%-44s %-13s %10d  %.3e" % ("seven classes, KEXP swept", name, largest, worst))
+            print("%-52s %-13s %10d  %.3e" % ("seven classes, KEXP swept", name, largest, worst))
     for name, kernel in kernels:
         octant, _ = model.spectrum_octant(kernel)
         largest = int(np.abs(octant).max())
@@ -199,20 +219,39 @@ def outside():
                     ratios.append(error_ratio(charges, octant, kexp, 1))
         ratios = [ratio for ratio in ratios if ratio is not None]
         if ratios:
-            print("%-44s %-13s %10d  %.3e to %.3e" % ("checkerboard", name, largest, min(ratios), max(ratios)))
+            print("%-52s %-13s %10d  %.3e to %.3e" % ("checkerboard", name, largest, min(ratios), max(ratios)))
         else:
-            print("%-44s %-13s %10d  result 0" % ("checkerboard", name, largest))
+            print("%-52s %-13s %10d  result 0" % ("checkerboard", name, largest))
         ratios = []
         for sign in (1, -1):
             charges = sign * checkerboard()
             charges[8, 8, 8] = 4194304
             for top in (0, 1):
                 ratios.append(error_ratio(charges, octant, 0, top))
-        print("%-44s %-13s %10d  %.3e to %.3e" % ("checkerboard, 4,194,304 at (8,8,8), KEXP 0", name, largest,
+        print("%-52s %-13s %10d  %.3e to %.3e" % ("checkerboard, 4,194,304 at (8,8,8), KEXP 0", name, largest,
                                                   min(ratios), max(ratios)))
         ratios = [error_ratio(sign * alternating_line(), octant, -2, 1) for sign in (1, -1)]
-        print("%-44s %-13s %10d  %.3e to %.3e" % ("line y = z = 15 alternating, KEXP -2", name, largest,
+        print("%-52s %-13s %10d  %.3e to %.3e" % ("line y = z = 15 alternating, KEXP -2", name, largest,
                                                   min(ratios), max(ratios)))
+        for base, point in UNIFORM_POINT:
+            ratios = [worst_swept(sign * uniform_with_point(base, point), octant) for sign in (1, -1)]
+            print("%-52s %-13s %10d  %.3e to %.3e" % ("%d everywhere, %d at (8,8,8), KEXP swept"
+                                                      % (base, point), name, largest, min(ratios), max(ratios)))
+    # random 16-bit octants whose Nyquist entry passes the checkerboard,
+    # with one to four charges of random size at random points
+    rng = np.random.default_rng(SEED)
+    ratios = []
+    largest = 0
+    for tile in range(4 * TILES):
+        octant = rng.integers(-(1 << 15), 1 << 15, (model.OCTANT,) * 3)
+        octant[-1, -1, -1] = NYQUIST_ENTRY
+        largest = max(largest, int(np.abs(octant).max()))
+        charges = checkerboard() * (1 if rng.integers(0, 2) else -1)
+        for _ in range(1 + tile % 4):
+            charges[tuple(rng.integers(0, 16, 3))] = int(rng.integers(-(1 << 23), 1 << 23))
+        ratios.append(worst_swept(charges, octant))
+    print("%-52s %-13s %10d  %.3e to %.3e" % ("checkerboard, 1 to 4 random charges, KEXP swept",
+                                              "random", largest, min(ratios), max(ratios)))
     return 0
 
 
