@@ -162,25 +162,28 @@ the grid spacing doubles per level. The scale only enters ``E_out``.
 The reference is the double-precision overlap-save convolution
 ``Re(IFFT(FFT(q) K_full))`` at points 4 to 11, where the inverse transform
 includes the 1/4,096 and ``K_full`` is the unfolded octant times
-``2^(KEXP_sel - 15 - L)``. The error of every potential against it is at
-most 1 LSB plus 2^-6 of the largest magnitude of the tile's whole circular
-result (halo included) under two conditions. The kernel octant's largest
-magnitude must be at least 2^14, with the scale carried by KEXP (section
-6.1), and the kernel must pass the tile's strongest spectral content. The
-figure is stated against the whole result because a tile whose charges lie
-only in the halo has tiny valid potentials. A tile with one small charge
-meets the same figure.
+``2^(KEXP_sel - 15 - L)``. Errors are stated against the largest magnitude
+of the tile's whole circular result (halo included), because a tile whose
+charges lie only in the halo has tiny valid potentials. No bound relative
+to that magnitude holds for every tile. The error of every potential is at
+most 1 LSB plus 2^-6 of it for the seven classes of the first rows below, a
+tile with one small charge among them, with the intermediate octant and
+with either octant scaled to a largest magnitude of 16,384 (the scale
+carried by KEXP, section 6.1). The other rows measure tiles and octants
+outside those classes, and most of them miss it.
 
-The figure is set by the output shift, which allows for the worst-case
-growth of every pass. Typical data grows by 0 to 2 bits per pass against an
-allowance of 4.33, so the buffered mantissas carry 10 to 12 significant
-bits. From pass 3 on one exponent serves the whole tile, and the rounding
-noise of the tile's strongest spectral content reaches every output through
-the kernel's gain, even where the kernel suppresses that content. An octant
-loaded below 2^14 also loses bits in ``P = rnd(X K, 15)`` before the next
-pass's shift renormalizes the values. No useful bound holds for a tile
-whose strongest content the kernel suppresses, and its error can approach
-the result itself.
+The output shift allows for the worst-case growth of every pass. Typical
+data grows by 0 to 2 bits per pass against an allowance of 4.33, so the
+buffered mantissas carry 10 to 12 significant bits. From pass 3 on one
+exponent serves the whole tile, so content far below the tile's strongest
+spectral component keeps only a few significant bits. Where the kernel
+suppresses the strongest content, its rounding noise still reaches every
+output through the kernel's gain, and the error can approach the result
+itself. Where the kernel passes it, a few strong isolated charges beside it
+spread over every bin far below it, yet their response is as large as its
+own, so their few bits set the error. An octant loaded below 2^14 also
+loses bits in ``P = rnd(X K, 15)`` before the next pass's shift
+renormalizes the values.
 
 The reference model gives the largest error over the largest circular
 value for the classes of tiles below. Its kernels are the intermediate
@@ -194,7 +197,13 @@ repeat those tiles and that sweep with either spectrum scaled to the largest
 octant magnitude given. A checkerboard
 holds +8,388,607 and -8,388,607 by the parity of x + y + z. The line holds
 the same values alternating along x at y = z = 15, and every other charge
-is 0. The rows of both cover the two polarities.
+is 0. A uniform tile holds its first charge at every point but (8, 8, 8),
+which holds the second, with KEXP swept as in the first rows. The random
+octants are 32 octants of random 16-bit entries whose Nyquist entry (8, 8,
+8) is 30,000, so each passes the checkerboard at about 0.9 of its largest
+gain. One to four charges of random size replace checkerboard points at
+random places, with KEXP swept. The rows of the checkerboard, the line and
+the uniform tiles cover the two polarities.
 
 ==================================================  ======================  ======================================
 Tile class                                          Kernel octant           Largest error / largest circular value
@@ -214,6 +223,15 @@ checkerboard with 4,194,304 at (8, 8, 8), KEXP 0    intermediate            2.4e
 checkerboard with 4,194,304 at (8, 8, 8), KEXP 0    top                     2.6e-1 to 5.5e-1
 line at y = z = 15 alternating along x, KEXP -2     intermediate            4.7e-2 to 7.9e-2
 line at y = z = 15 alternating along x, KEXP -2     top                     1.6e-1 to 2.1e-1
+uniform 200,000 with -8,388,607 at (8, 8, 8)        intermediate            2.5e-1
+uniform 200,000 with -8,388,607 at (8, 8, 8)        top                     3.3e-1 to 4.5e-1
+uniform 100,000 with -4,000,000 at (8, 8, 8)        intermediate            2.2e-1 to 3.2e-1
+uniform 100,000 with -4,000,000 at (8, 8, 8)        top                     2.9e-1 to 4.3e-1
+uniform 1,000,000 with -8,388,607 at (8, 8, 8)      intermediate            4.6e-2 to 5.5e-2
+uniform 1,000,000 with -8,388,607 at (8, 8, 8)      top                     6.9e-2 to 8.5e-2
+uniform 2,000,000 with -1,000,000 at (8, 8, 8)      intermediate            1.5e-2 to 2.0e-2
+uniform 2,000,000 with -1,000,000 at (8, 8, 8)      top                     1.3e-2 to 1.5e-2
+checkerboard with 1 to 4 random charges             random, Nyquist 30,000  1.7e-2 to 2.7e-2
 ==================================================  ======================  ======================================
 
 3. Pass schedule
@@ -991,8 +1009,9 @@ the testbench vectors into ``tests/cases/``.
 synthesis, and the cell count at 2 lanes is reported in ``runs/``.
 
 RTL freeze is declared at commit ec51a2f, the tile input's registered
-port stage, which is the last RTL change. The runs after it (R08 onward)
-call for no change of the RTL: their misses lie in the clock tree, the
+port stage. The last RTL change is commit 594e2da, tile input framing at
+the fall of ENABLE, made for a failing run of the locked testbench. No run
+from R08 on calls for a change of the RTL: their misses lie in the clock tree, the
 scan-enable tree and the last repair, which the flow and the ECO stage
 address. The ECO stage's repair rounds, which resize and buffer, are off,
 since every change of a net on the routed block met a broken global route
