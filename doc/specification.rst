@@ -165,12 +165,7 @@ includes the 1/4,096 and ``K_full`` is the unfolded octant times
 ``2^(KEXP_sel - 15 - L)``. Errors are stated against the largest magnitude
 of the tile's whole circular result (halo included), because a tile whose
 charges lie only in the halo has tiny valid potentials. No bound relative
-to that magnitude holds for every tile. The error of every potential is at
-most 1 LSB plus 2^-6 of it for the seven classes of the first rows below, a
-tile with one small charge among them, with the intermediate octant and
-with either octant scaled to a largest magnitude of 16,384 (the scale
-carried by KEXP, section 6.1). The other rows measure tiles and octants
-outside those classes, and most of them miss it.
+to that magnitude holds for every tile.
 
 The output shift allows for the worst-case growth of every pass. Typical
 data grows by 0 to 2 bits per pass against an allowance of 4.33, so the
@@ -183,27 +178,32 @@ itself. Where the kernel passes it, a few strong isolated charges beside it
 spread over every bin far below it, yet their response is as large as its
 own, so their few bits set the error. An octant loaded below 2^14 also
 loses bits in ``P = rnd(X K, 15)`` before the next pass's shift
-renormalizes the values.
+renormalizes the values. A line whose charges all lie below 128 in
+magnitude enters pass 1 short of 16 bits, since ``e_line`` stops at -7
+(section 2.2), and the fixed shift ``s_1 = 5`` leaves it a few significant
+bits: a lone charge of 1 keeps about 3.
 
-The reference model gives the largest error over the largest circular
-value for the classes of tiles below. Its kernels are the intermediate
-spectrum of an MSM kernel of grid spacing 2 (radius 4, largest octant
-magnitude 22,060) and the top spectrum of a Gaussian of width 1.2 cut to the
-9 x 9 x 9 cube (largest magnitude 27,859). The first seven rows come from
-``model/accuracy.py``, with 8 seeded tiles per class and KEXP swept from the
-highest value that keeps the circular result inside 24 bits down by 12. The
-other rows come from ``model/accuracy.py --outside``. Its first three rows
-repeat those tiles and that sweep with either spectrum scaled to the largest
-octant magnitude given. A checkerboard
-holds +8,388,607 and -8,388,607 by the parity of x + y + z. The line holds
-the same values alternating along x at y = z = 15, and every other charge
-is 0. A uniform tile holds its first charge at every point but (8, 8, 8),
-which holds the second, with KEXP swept as in the first rows. The random
-octants are 32 octants of random 16-bit entries whose Nyquist entry (8, 8,
-8) is 30,000, so each passes the checkerboard at about 0.9 of its largest
-gain. One to four charges of random size replace checkerboard points at
-random places, with KEXP swept. The rows of the checkerboard, the line and
-the uniform tiles cover the two polarities.
+The table gives the largest error over the largest circular value that the
+reference model measured on the tiles below; these figures are not bounds.
+Its kernels are the intermediate spectrum of an MSM kernel of grid spacing 2
+(radius 4, largest octant magnitude 22,060) and the top spectrum of a
+Gaussian of width 1.2 cut to the 9 x 9 x 9 cube (largest magnitude 27,859).
+The first seven rows come from ``model/accuracy.py``, with 8 seeded tiles
+per class and KEXP swept from the highest value that keeps the circular
+result inside 24 bits down by 12. The other rows come from
+``model/accuracy.py --outside``. Its first three rows repeat those tiles and
+that sweep with either spectrum scaled to the largest octant magnitude
+given. A checkerboard holds +8,388,607 and -8,388,607 by the parity of
+x + y + z. The line holds the same values alternating along x at y = z = 15, and
+every other charge is 0. A uniform tile holds its first charge at every
+point but (8, 8, 8), which holds the second, with KEXP swept as in the first
+rows. The random octants are 32 octants of random 16-bit entries whose
+Nyquist entry (8, 8, 8) is 30,000, so each passes the checkerboard at about
+0.9 of its largest gain. One to four charges of random size replace
+checkerboard points at random places, with KEXP swept. Each figure is the
+largest over the tiles named: 8 per class in the first ten rows, the two
+polarities of one tile in each of the next thirteen, and 32 tiles in the
+last.
 
 ==================================================  ======================  ======================================
 Tile class                                          Kernel octant           Largest error / largest circular value
@@ -211,7 +211,7 @@ Tile class                                          Kernel octant           Larg
 mixed charges                                       intermediate            7.6e-3
 smooth                                              intermediate            5.5e-3
 clustered                                           intermediate            5.2e-3
-one small charge                                    intermediate            1.7e-3
+one charge of 1,000                                 intermediate            1.7e-3
 full-scale lines                                    intermediate            2.2e-3
 full-scale random                                   intermediate            4.4e-3
 halo only                                           intermediate            7.2e-3
